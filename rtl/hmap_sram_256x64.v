@@ -1,0 +1,20 @@
+// One 256 x 64 single-port SRAM macro behind the project's own port names.
+module hmap_sram_256x64 (
+    input         clock,
+    input         enable,
+    input         write_enable,
+    input  [7:0]  address,
+    input  [63:0] write_data,
+    output [63:0] read_data
+);
+
+    fakeram_256x64 u_macro (
+        .clk     (clock),
+        .ce_in   (enable),
+        .we_in   (write_enable),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule
