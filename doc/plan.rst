@@ -1,0 +1,383 @@
+Hornachos-MAP specification
+===========================
+
+Hornachos-MAP is one slice of the read channel's soft-output detector. It runs
+forward-only log-MAP detection over the 16-state E2PR4 trellis, takes one
+channel bit per cycle at 850 MHz, and writes the extrinsic LLR of every bit in
+input order. The SoC carries four slices for 3.4 Gb/s. The block is built flat
+as one level, ``hornachos_map``, on ASAP7 with OpenROAD-flow-scripts and our own
+Tcl hooks.
+
+The algorithm follows "Pipelined parallel architecture for high throughput MAP
+detectors" (Ratnayake, Wei and Kavčić), sections 2, 3.3 and 5: a max-log
+compare-select-add extend unit, a deep pipelined update array of soft survivors
+with max-star adders, and max-star collect trees at the end of the window. The
+ports, registers and stream protocols are in the Hornachos-MAP interface
+specification. This document holds everything else that verification needs,
+and the physical plan.
+
+Data flow
+---------
+
+Data flows west to east across the die.
+
+1. The equalizer ingress writes 8-bit samples into one of four sample slots
+   (eight SRAMs).
+2. The feed reads the active pass's sample word and a priori word, one of each
+   every 8 cycles, and presents one sample and one a priori LLR per cycle.
+3. The branch-metric unit builds 32 branch metrics per cycle.
+4. The extend unit updates 16 state metrics per cycle (max-log).
+5. The update array of ``WINDOW_COLUMNS`` (W) columns carries 32 soft survivors
+   per column, each updated by a max-star adder every cycle.
+6. The collect unit reduces the survivors of the window's oldest bit to an
+   LLR, subtracts the a priori LLR, saturates and hands the result to packing.
+7. Packing writes eight LLRs per word into the pass's extrinsic buffer, and the
+   extrinsic stream sends the buffer to the LDPC decoder.
+
+The design has one module per file, all prefixed ``hmap_``.
+
+=========================  ==================================================
+module                     function
+=========================  ==================================================
+``hornachos_map``          top level, SRAM wrappers, stream ports
+``hmap_clock_reset``       ``cfg_clk`` divider, reset synchronizers
+``hmap_axil_regs``         AXI4-Lite slave, configuration and status registers
+``hmap_context_control``   slot states, waiting queue, pass queue
+``hmap_equalizer_ingress`` equalizer port, sample slot writes
+``hmap_apriori_stream``    LDPC a priori port, a priori slot writes
+``hmap_extrinsic_stream``  LDPC extrinsic port, extrinsic slot reads
+``hmap_feed``              pass reads, step sequence, flush steps
+``hmap_detector``          branch metrics to LLR, with the pass tag
+``hmap_branch_metric``     32 branch metrics
+``hmap_extend``            16 compare-select-add units
+``hmap_update_array``      W update columns and the branch-metric delay line
+``hmap_update_column``     32 survivor updates
+``hmap_max_star``          one max-star adder
+``hmap_collect``           two 16-input max-star trees, LLR and saturation
+``hmap_packing``           eight LLRs to one extrinsic word
+``hmap_sram_256x64``       wrapper of ``fakeram_256x64``
+``hmap_clock_gate``        wrapper of the integrated clock gate
+``hmap_reset_sync``        wrapper of the two-flop reset synchronizer
+=========================  ==================================================
+
+Trellis
+-------
+
+The channel target is E2PR4, :math:`(1-D)(1+D)^3 = 1 + 2D - 2D^3 - D^4`. A bit
+:math:`x_t` is 0 or 1 and is sent as :math:`a_t = 2x_t - 1`. The noiseless
+channel output is
+
+.. math::
+
+   y_t = a_t + 2a_{t-1} - 2a_{t-3} - a_{t-4}.
+
+The state after step :math:`t` holds the four newest bits. We number states and
+branches with the newest bit as the most significant bit.
+
+==========================  =====================================================
+item                        definition
+==========================  =====================================================
+state :math:`s`             :math:`\{x_{t-1}, x_{t-2}, x_{t-3}, x_{t-4}\}`, 0 to 15, before step :math:`t`
+branch :math:`b`            :math:`\{x_t, x_{t-1}, x_{t-2}, x_{t-3}, x_{t-4}\}`, 0 to 31
+branch's input bit          :math:`b[4]`
+branch's previous state     :math:`b[3:0]`
+branch's next state         :math:`b[4:1]`
+predecessors of state       :math:`\{s, 0\}` and :math:`\{s, 1\}`, which differ only in :math:`x_{t-4}`
+==========================  =====================================================
+
+Branch metrics
+--------------
+
+Metrics are costs: a smaller metric means a more likely path. One metric unit
+is 1/8 nat, and an LLR unit is the same 1/8 nat.
+
+Each branch :math:`b` has an 8-bit signed target :math:`T_b` and an 8-bit
+unsigned noise offset :math:`N_b` in the register table. The defaults are the
+nominal E2PR4 levels scaled by 16, :math:`T_b = 16 y(b)` (0, ±32, ±64 or ±96),
+and :math:`N_b = 0`.
+
+For a step with sample :math:`y` (8-bit signed) and a priori LLR :math:`L`
+(8-bit signed, positive favours a 1), the branch metric is
+
+.. math::
+
+   d &= \min(|y - T_b|, 63) \\
+   q &= \lfloor d^2 / 16 \rfloor \qquad (0 \ldots 248) \\
+   A(x, L) &= \begin{cases} \max(0, -L) & x = 1 \\ \max(0, L) & x = 0 \end{cases} \qquad (0 \ldots 128) \\
+   \gamma_b &= \min(511,\ q + N_b + A(b[4], L)).
+
+Every branch metric, the a priori term included, is therefore 9 bits unsigned.
+The square scales as a Gaussian cost with a noise deviation of 8 sample units.
+A flush step has :math:`\gamma_b = 0` on every branch.
+
+Metric arithmetic
+-----------------
+
+State metrics and survivors are 14-bit two's-complement numbers that wrap. No
+normalization is done. Two metrics are compared through the sign of their
+14-bit difference, which is exact while the true difference lies within
+:math:`\pm(2^{13}-1)`.
+
+We bound the spread as follows. A survivor of bit :math:`k` is collected after
+step :math:`k+4+W`, so it spans the :math:`W+5` branch metrics of steps
+:math:`k` to :math:`k+4+W`. All survivors of that bit at one time lie between
+the lowest state metric :math:`m` at step :math:`k-1`, less the corrections,
+and :math:`m` plus :math:`W+5` of the largest branch metric. Each max-star
+lowers a result by at most 6, and a survivor passes W of them. The spread is
+therefore at most
+
+.. math::
+
+   (W+5) \cdot 511 + 6W = 7725 \quad (W = 10),
+
+which is below :math:`2^{13} = 8192`. The two collect trees add four more
+corrections, at most 24, and the LLR difference stays below 7749. State metrics
+spread by at most :math:`5 \cdot 511`. A width of 14 bits holds every W from 6
+to 10, and 13 bits would not hold W = 6 (5,622 against 4,096).
+
+The max-star operator on costs is
+
+.. math::
+
+   a \boxplus b = \min(a, b) - f(|a - b|),
+
+with :math:`f(\Delta) = \mathrm{round}(8 \ln(1 + e^{-\Delta/8}))` held in a
+constant table:
+
+=================  ===  =====  =====  =====  ======  =======  ==========
+:math:`\Delta`     0    1–2    3–4    5–8    9–12    13–21    22 or more
+:math:`f(\Delta)`  6    5      4      3      2       1        0
+=================  ===  =====  =====  =====  ======  =======  ==========
+
+The difference :math:`a-b` and the subtraction of :math:`f` are 14-bit and wrap.
+
+Extend
+------
+
+The extend unit holds 32 candidate registers :math:`c_t(b)` and performs one
+compare-select-add per state and step:
+
+.. math::
+
+   \alpha_{t-1}(s) &= \min(c_{t-1}(\{s,0\}),\ c_{t-1}(\{s,1\})) \\
+   c_t(b) &= \alpha_{t-1}(b[3:0]) + \gamma_t(b)
+
+A core reset clears every candidate to 0, so every state starts equal. The
+unit is max-log: it has no correction term, as section 3.3 of the reference
+allows.
+
+The candidates of step :math:`t` are the survivors of bit :math:`x_{t-4}`,
+the bit that has just left the state: :math:`c_t(\{s', x\})` is the best path
+into state :math:`s' = \{x_t \ldots x_{t-3}\}` whose bit :math:`x_{t-4}` equals
+:math:`x`. Column 0 of the update array loads them as they are, so no column is
+spent on bits still held in the state.
+
+Update array
+------------
+
+Column :math:`j` (0 to W-1) takes the survivors :math:`\sigma(s, x)` of one
+bit after step :math:`u`, for every state :math:`s` and bit value :math:`x`,
+and returns them after step :math:`u+1`. The two branches into state :math:`s`
+are :math:`b_0 = \{s, 0\}` and :math:`b_1 = \{s, 1\}`:
+
+.. math::
+
+   \sigma'(s, x) = \bigl(\sigma(b_0[3:0], x) + \gamma_{u+1}(b_0)\bigr)
+   \boxplus \bigl(\sigma(b_1[3:0], x) + \gamma_{u+1}(b_1)\bigr).
+
+The branch :math:`b_0` is always the first operand. Column 0 takes the
+candidates of step :math:`k+4` as the survivors of bit :math:`k`, with
+:math:`\sigma(b[4:1], b[0]) = c_{k+4}(b)`, so column :math:`W-1` returns the
+survivors of bit :math:`k` after step :math:`k+4+W`.
+
+Collect
+-------
+
+For the bit leaving the last column, two trees reduce the 16 survivors of each
+bit value. The tree is fixed: level 1 combines states :math:`(2i, 2i+1)`, level
+2 combines the level-1 results :math:`(2i, 2i+1)`, and so on for four levels,
+the lower index always as the first operand. This gives :math:`S_0` and
+:math:`S_1`. The extrinsic LLR of the bit is
+
+.. math::
+
+   E = \mathrm{sat}_{127}\bigl(\mathrm{signed14}(S_0 - S_1) - L\bigr),
+
+where :math:`L` is the bit's a priori LLR and :math:`\mathrm{sat}_{127}` clips
+to :math:`-127 \ldots 127`. A positive LLR favours a 1.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 of a sample word is the cycle in which its SRAM read is presented. The
+bit in position :math:`i` of word :math:`w` (bit :math:`k = 8w + i`) enters the
+branch-metric unit in cycle :math:`8w + i + 2`.
+
+==========================================  ======  =====================
+step                                        cycles  bit 0 of a pass ready
+==========================================  ======  =====================
+SRAM read and capture                       2       cycle 2
+sample select and branch metrics            2       cycle 4
+extend                                      1       cycle 5
+bit still in the state (4 trellis steps)    4       cycle 9
+update array, W columns of 2 stages         2W      cycle 9 + 2W
+collect trees, one max-star level a stage   4       cycle 13 + 2W
+LLR, a priori subtraction, saturation       1       cycle 14 + 2W
+packing wait for bits 1 to 7, and write     8       write in cycle 22 + 2W
+==========================================  ======  =====================
+
+Column :math:`j` needs the branch metrics of a step :math:`j` cycles after
+column 0 does, so the branch-metric bus is registered once per column. The
+detector module (``hmap_detector``) therefore has a fixed latency of
+:math:`12 + 2W` cycles from a step's entry to its LLR, and the pass latency
+from the first sample read to the first extrinsic write is exactly
+:math:`22 + 2W` cycles. The limit is :math:`40 + 3(W-8)`, so the latency is 34
+against 34 at W = 6, 38 against 40 at W = 8 and 42 against 46 at W = 10.
+
+One max-star level takes about 570 ps at the slow corner, so every collect
+stage holds one level and every update column holds two stages.
+
+Passes
+------
+
+A pass runs 4,096 steps of samples, then W + 4 flush steps. Word :math:`w` of
+the pass is read in cycle :math:`8w`, from the sample slot and, after the first
+pass, from the a priori slot. The first pass of a codeword has a priori LLRs of
+zero. The W + 4 flush steps carry bit 4,095 out of the state (4 steps) and
+through the W columns. Their branch metrics are all equal, so after four of
+them every state metric is equal and the next pass needs no reset. Flush steps
+produce no LLR.
+
+Passes run back to back. When a pass is queued, its first read is presented in
+the cycle after the last flush step of the pass before has entered the
+branch-metric unit, so the start-to-start period of back-to-back passes is
+exactly :math:`4096 + W + 4` cycles (4,108 at W = 8). Every step carries its
+pass tag (LLR slot, final pass, first and last bit) through the detector, so
+the pipeline never drains between passes. The pass ends with the write of its
+extrinsic word 511 in cycle :math:`4110 + 2W`.
+
+A pass takes :math:`4100 + W` cycles of the detector and :math:`4111 + 2W`
+cycles from its first read to its last write. Both are within the limit of
+4,144 for every W from 6 to 10. Four slices then carry
+:math:`4 \times 850\,\text{MHz} \times 4096 / 4108 = 3.39` Gb/s at W = 8.
+
+Contexts and slots
+------------------
+
+Each of the four sample slots holds one codeword context. A context moves
+through these states:
+
+=============  ===========================================================
+state          meaning
+=============  ===========================================================
+``FREE``       the slot holds nothing
+``FILLING``    the equalizer port writes the slot (1,024 beats)
+``WAITING``    the codeword is complete and waits for an LLR slot
+``ITERATING``  the context holds an LLR slot and has passes to run
+``DRAINING``   the final pass has ended and its extrinsic stream is sent
+=============  ===========================================================
+
+The equalizer fills the lowest-numbered free slot. A completed codeword joins
+the waiting queue, in the order of completion. While an LLR slot is free and
+the waiting queue is not empty, the oldest waiting context takes the
+lowest-numbered free LLR slot and its first pass is queued. The pass count
+(1 to 15) is taken from the control register at that moment.
+
+An LLR slot is in one of five states: free, pass queued or running, extrinsic
+stream pending or being sent, waiting for a priori, and draining. When a pass
+ends, its extrinsic stream becomes pending. Streams are sent one at a time in
+the order in which their passes ended. After a stream that is not the final
+one, the slot waits for 512 a priori beats for that slot, and the 512th beat
+queues the next pass. The pass queue is in order of queueing and holds at most
+one pass per LLR slot.
+
+When the final pass ends, the context's sample slot becomes ``FREE`` at once,
+and the context is ``DRAINING`` until the last beat of its final stream is
+accepted. Only then is the LLR slot free. A draining context therefore keeps its
+LLR slot while a full context waits, so a stalled decoder can never see a
+buffer overwritten by a new pass.
+
+In steady state with two or more passes per codeword one slot fills, two
+contexts hold the two LLR slots and one waits.
+
+Clocks
+------
+
+``clk`` is the core clock at 850 MHz (1,176.5 ps). It enters at the southwest
+corner of the die.
+
+``cfg_clk`` is the AXI4-Lite configuration clock at 425 MHz. It is divided from
+``clk`` inside ``hmap_clock_reset``, and it follows the SoC divider's phase
+instead of toggling on its own. The SoC sends its divider output as
+``clk_phase``, a ``clk``-domain input that toggles every cycle. A flop at the
+corner registers ``clk_phase``, and the divider flop registers that flop, so
+the divider output equals ``clk_phase`` delayed by two ``clk`` cycles, which is
+the SoC divider's own value in every cycle. ``cfg_clk`` therefore rises on the
+``clk`` edge on which the SoC's AXI master clock rises, after any reset. A
+clock buffer follows the divider flop, and the generated clock ``cfg_clk`` is
+defined on that buffer's output. Neither flop has a reset, and ``cfg_clk``
+runs through both resets and in both modes.
+
+Paths between ``clk`` and ``cfg_clk`` are synchronous and fully timed. A
+``clk``-domain event that the configuration domain records is held for two
+``clk`` cycles, which span exactly one ``cfg_clk`` edge, so it is recorded
+once.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_aresetn`` the configuration domain.
+Both assert asynchronously and are released through two-flop synchronizers
+(``hmap_reset_sync``). Every other flip-flop has a synchronous reset or none,
+since no scan flop of the kit has an asynchronous reset.
+
+Every valid and ready output is the AND of its register and its domain's
+synchronized reset, which drops as soon as the reset pin falls. No port offers
+or accepts a transfer from the moment its domain's reset is asserted until two
+edges of its clock after the release.
+
+Every clock gate's enable is ORed with its domain's reset, so every
+synchronous reset gets its clock edges.
+
+A core reset alone empties every slot, the waiting queue and the pass queue,
+ends any stream without its last beat, clears the pass counters and drops
+every stream port's valid and ready. The configuration registers keep their
+values and the AXI port keeps working. A configuration reset alone returns the
+registers to their defaults and the AXI port to idle. The core keeps running,
+and a pass in progress uses the default table from the reset onwards, so its
+LLRs are not defined. The interface specification lists what an access in the
+first cycle after each reset sees.
+
+Modes
+-----
+
+=========  ==========  ============  ==========================================
+mode       ``clk``     ``cfg_clk``   conditions
+=========  ==========  ============  ==========================================
+``func``   1,176.5 ps  2,353 ps      ``scan_mode`` = 0, ``scan_en`` = 0
+``shift``  10 ns       20 ns         ``scan_mode`` = 1, ``scan_en`` = 1
+=========  ==========  ============  ==========================================
+
+Scan uses the kit's SDFH flops, swapped in after synthesis by our own script,
+and eight chains stitched by placement. ``scan_mode`` bypasses both reset
+synchronizers. ``cfg_clk`` keeps running in shift at half the shift clock, so
+the configuration domain has its own chain, no longer than half of a core
+chain. The divider flop, the ``clk_phase`` register and the reset synchronizers
+stay out of the swap and the chains.
+
+Clock gates (``hmap_clock_gate``, whose test enable is ``scan_en``) stop each
+update column, the branch-metric unit and the collect unit while no valid step
+is in them, and each group of configuration registers between writes. A gate's
+enable is the OR of the valid flags of the steps that its registers capture, so
+every register that captures a valid step is clocked exactly as without
+gating. Branches that need no gating still get one gate at the same tree level,
+enabled by a flop that is set once the reset is released, so that the tree
+builder balances like against like and the timer sees a real enable.
+
+Verification
+------------
+
+The bit-exact reference model implements this specification and generates the
+bench's inputs and expected outputs. The self-checking testbench is written from
+this specification and the interface specification, and compares every
+extrinsic LLR with the model.
