@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before design work
+started. Each finding below comes with the case that fails, and the plan was
+changed for every one of them. No requirement was eased. The last column names
+the testbench run (``+test=NAME``), own check or flow run that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The divider was released from ``axi_aresetn`` through a synchronizer, while
+       the SoC divides the spine clock on its own. A release near a ``clk`` edge
+       starts the two 425 MHz clocks in antiphase, so an AXI input launched by the
+       master arrives 1,176.5 ps before our capture edge instead of 2,353 ps and
+       leaves 41.5 ps for the inner path. Static timing assumes the intended phase
+       and passes.
+     - high
+     - New input ``clk_phase``, the SoC divider's output. Our divider registers it
+       twice, has no reset and never stops, so ``cfg_clk`` takes the SoC's phase
+       after any reset.
+     - ``+test=phase`` (release on each ``clk`` phase, then AXI traffic from a
+       master on the ``clk_phase`` clock); ``clk_phase`` budget in the ``func``
+       constraints
+   * - R2
+     - ``rst_n`` asserted 300 ps after an edge clears the skid registers only at
+       the next edge, so a ready or valid output stays high for part of a cycle
+       with the logic behind it in reset. With ``cfg_clk`` stopped in reset, the
+       AXI response channels held stale values.
+     - high
+     - Every valid and ready output is ANDed with its domain's asynchronously
+       asserted reset, and ``cfg_clk`` runs through both resets.
+     - ``+test=core_reset``, ``+test=cfg_reset`` (no handshake while a reset is
+       asserted)
+   * - R3
+     - Configuration registers are clocked only during writes and the update
+       columns only during passes, so a synchronous reset gets no edge. A
+       configuration reset after writing 15 passes read back 15, and from power-up
+       the table stayed unknown.
+     - high
+     - Every clock gate's enable is ORed with its domain's reset.
+     - ``+test=cfg_reset`` (every register read back at its default); the
+       four-state Icarus simulation
+   * - R4
+     - The divider flop was swapped for a scan flop and stitched into a chain, so
+       in shift ``cfg_clk`` carries chain data and the generated clock no longer
+       describes the netlist.
+     - high
+     - The divider flop, the ``clk_phase`` register and the reset synchronizers
+       stay out of the swap and the chains.
+     - the floorplan and scan check in CI (excluded cells in no chain)
+   * - R5
+     - A pass counted as 4,096 + (W + 4) + latency is 4,145 cycles at W = 8, over
+       the 4,144 behind 3.4 Gb/s, and the plan answered by leaving turn-around out.
+     - high
+     - Passes run back to back, the next feed starting right after the flush steps
+       with a pass tag on each step, so the start-to-start period is
+       4,096 + W + 4 (4,108 at W = 8).
+     - ``+test=workload`` (``FIGURE pass_cycles``, and the start-to-start period
+       measured at the extrinsic port)
+   * - R6
+     - With two LLR slots, a draining context streaming from its slot gave the
+       slot to a waiting context. With ``ldpc_ext_ready`` low for the first 100
+       cycles of the drain, the new pass overwrites words 0 to 7 before they are
+       read.
+     - high
+     - A draining context keeps its LLR slot until ``ldpc_ext_last`` is accepted.
+       Its sample slot is freed when its final pass ends.
+     - ``+test=drain_stall``
+   * - R7
+     - Nothing bounded the branch metric. :math:`(y-t)^2` reaches 65,025, a
+       survivor over W + 5 steps then spreads by about 845,000, and 12 to 14 bit
+       metrics wrap and flip the LLR's sign on strong samples.
+     - medium
+     - The difference is clipped to 63 and the square scaled to 8 bits, and every
+       branch metric is saturated to 9 bits. The Hornachos-MAP specification
+       derives 14 bits from that bound for W up to 10.
+     - ``+test=extremes`` (codeword 4, bit-exact against the model); the model's
+       own check of the spread
+   * - R8
+     - One max-star level on 13-bit metrics takes about 570 ps at the slow
+       corner, so two per stage come to about 1,338 ps against 1,176.5 ps.
+     - medium
+     - Four collect stages of one level each.
+     - placed timing at the slow corner in the trial placement run
+   * - R9
+     - With four collect stages and 7 cycles of word packing the latency is
+       23 + 2W, and at W = 6 that is 35 against a limit of 34.
+     - medium
+     - The fixed part is budgeted at 22 cycles, the sample select merged into
+       the branch-metric stages, for a latency of 22 + 2W at every W.
+     - ``+test=workload`` (``FIGURE latency_cycles``, exact value checked)
+   * - R10
+     - A 200 um trunk from the corner (about 90 ps at the slow corner), a clock
+       gate (30 ps) and a stock tree (300 ps) come to 380 to 420 ps against 350 ps
+       of insertion, and mixed gated and free branches skew by about 84 ps.
+     - medium
+     - Budget of 80 ps trunk, 30 ps gate and 240 ps tree, with SLVT on the trunk
+       and upper levels, and one clock gate at the same level on every branch,
+       held enabled where nothing is gated.
+     - the insertion and skew measurement on the clock-tree and routed databases
+       (with the first full flow run)
+   * - R11
+     - Placement adds about 5,900 hold buffers at the SRAM inputs, about 2,500
+       scan hold buffers and 600 clock buffers, so a W chosen from the synthesis
+       count nearest 50,000 places about 58,000 instances.
+     - medium
+     - W is chosen from the placed count plus the measured growth through the
+       clock tree, and the SRAM channels leave room for hold buffers.
+     - the trial placement runs recorded in the run table
+   * - R12
+     - The equalizer port had no codeword marker, so a core reset at beat 600
+       offsets every later codeword by 601 beats, and an extrinsic stream cut at
+       beat 300 is completed by the next stream's beats.
+     - medium
+     - ``eq_last`` marks beat 1,024, and a codeword with a misplaced ``eq_last``
+       is dropped with a sticky error. The integration notes require the stream
+       sides of the equalizer and the decoder to be reset with ``rst_n``.
+     - ``+test=core_reset`` (reset in mid-codeword), ``+test=errors`` (misplaced
+       and missing ``eq_last``)

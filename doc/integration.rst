@@ -1,0 +1,60 @@
+Hornachos-MAP integration notes
+===============================
+
+``hornachos_map`` is a flat hard block for the read channel's detector. Four
+copies serve one SoC. Each copy takes the equalizer's samples on its west
+edge, talks to the LDPC decoder on its east edge and is configured over
+AXI4-Lite on its south edge. The ports and registers are in the Hornachos-MAP
+interface                          specification.
+
+Clocks
+------
+
+``clk`` comes from the read channel's clock spine and enters at the
+southwest corner. ``clk_phase`` is the output of the SoC's divide-by-2 of the
+same spine clock, the one that clocks the AXI4-Lite master. It must toggle on
+every ``clk`` cycle in both the functional and the scan shift mode, and it is
+timed as a ``clk``-domain input with 420 ps of outside delay. The block
+rebuilds ``cfg_clk`` from it, so the AXI ports are in phase with the master
+after any reset.
+
+The block's own insertion delay is budgeted at 350 ps on ``clk`` and 420 ps
+on ``cfg_clk``, with at most 80 ps of skew in each. The SoC's spine must
+balance other loads of the same clock against these figures.
+
+Resets
+------
+
+``rst_n`` resets the core and ``axi_aresetn`` the configuration domain. Both
+may be asserted at any time and are released inside the block through
+two-flop synchronizers. A core reset ends any stream without its last beat, so
+the equalizer's and the LDPC decoder's stream sides must be reset together with
+``rst_n``. A configuration reset alone leaves the streams running.
+
+Port timing
+-----------
+
+Outside delays are counted from the mean clock arrival at the block's port
+registers.
+
+=================================  ============  =========================
+interface                          edge          outside delay, each way
+=================================  ============  =========================
+equalizer (``eq_*``)               west          420 ps of ``clk``
+LDPC a priori (``ldpc_apr_*``)     east, upper   600 ps of ``clk``
+LDPC extrinsic (``ldpc_ext_*``)    east, lower  600 ps of ``clk``
+AXI4-Lite (``axi_*``)              south         1,100 ps of ``cfg_clk``
+``clk_phase``                      southwest     420 ps of ``clk``
+scan (``scan_*``)                  west, east    40% of the period
+=================================  ============  =========================
+
+Every port is driven by a ``BUFx4`` and loaded with 10 fF in the block's
+constraints.
+
+Scan
+----
+
+The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, with
+``scan_en`` as the shift enable and ``scan_mode`` held high through the whole
+test. The configuration domain shifts on ``cfg_clk`` at half the shift clock
+and has its own chain.
