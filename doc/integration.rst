@@ -42,7 +42,7 @@ interface                          edge          outside delay, each way
 =================================  ============  =========================
 equalizer (``eq_*``)               west          420 ps of ``clk``
 LDPC a priori (``ldpc_apr_*``)     east, upper   600 ps of ``clk``
-LDPC extrinsic (``ldpc_ext_*``)    east, lower  600 ps of ``clk``
+LDPC extrinsic (``ldpc_ext_*``)    east, lower   600 ps of ``clk``
 AXI4-Lite (``axi_*``)              south         1,100 ps of ``cfg_clk``
 ``clk_phase``                      southwest     420 ps of ``clk``
 scan (``scan_*``)                  west, east    40% of the period

@@ -13,40 +13,40 @@ Ports
 synchronous to ``clk``, except the AXI4-Lite ports, which are synchronous to
 ``cfg_clk``.
 
-======================  =====  =====  ==========================================================
-port                    dir    width  function
-======================  =====  =====  ==========================================================
-``clk``                 in     1      core clock, 850 MHz
-``clk_phase``           in     1      the SoC's 425 MHz divider output, toggles every ``clk`` cycle
-``rst_n``               in     1      core reset, active low, asynchronous assertion
-``eq_valid``            in     1      equalizer beat valid
-``eq_ready``            out    1      equalizer beat accepted
-``eq_data``             in     32     four 8-bit signed samples, the oldest in bits 7:0
-``eq_last``             in     1      last beat of a codeword (beat 1,024)
-``ldpc_apr_valid``      in     1      a priori beat valid
-``ldpc_apr_ready``      out    1      a priori beat accepted
-``ldpc_apr_data``       in     64     eight 8-bit signed a priori LLRs
-``ldpc_apr_slot``       in     1      LLR slot of the beat
-``ldpc_apr_last``       in     1      last beat of the slot's a priori (beat 512)
-``ldpc_ext_valid``      out    1      extrinsic beat valid
-``ldpc_ext_ready``      in     1      extrinsic beat accepted
-``ldpc_ext_data``       out    64     eight 8-bit signed extrinsic LLRs
-``ldpc_ext_slot``       out    1      LLR slot of the stream
-``ldpc_ext_last``       out    1      last beat of the stream (beat 512)
-``ldpc_ext_final``      out    1      the stream is the codeword's final pass
-``axi_aresetn``         in     1      configuration reset, active low, asynchronous assertion
-``axi_aw*``             in/out        write address: ``valid``, ``ready``, ``addr`` [11:0]
-``axi_w*``              in/out        write data: ``valid``, ``ready``, ``data`` [31:0], ``strb`` [3:0]
-``axi_b*``              in/out        write response: ``valid``, ``ready``, ``resp`` [1:0]
-``axi_ar*``             in/out        read address: ``valid``, ``ready``, ``addr`` [11:0]
-``axi_r*``              in/out        read data: ``valid``, ``ready``, ``data`` [31:0], ``resp`` [1:0]
-``scan_en``             in     1      scan shift enable, also the clock gates' test enable
-``scan_mode``           in     1      scan mode, bypasses the reset synchronizers
-``scan_in``             in     8      scan chain inputs
-``scan_out``            out    8      scan chain outputs
-======================  =====  =====  ==========================================================
+======================  ======  =====  ==================================================================
+port                    dir     width  function
+======================  ======  =====  ==================================================================
+``clk``                 in      1      core clock, 850 MHz
+``clk_phase``           in      1      the SoC's 425 MHz divider output, toggles every ``clk`` cycle
+``rst_n``               in      1      core reset, active low, asynchronous assertion
+``eq_valid``            in      1      equalizer beat valid
+``eq_ready``            out     1      equalizer beat accepted
+``eq_data``             in      32     four 8-bit signed samples, the oldest in bits 7:0
+``eq_last``             in      1      last beat of a codeword (beat 1,024)
+``ldpc_apr_valid``      in      1      a priori beat valid
+``ldpc_apr_ready``      out     1      a priori beat accepted
+``ldpc_apr_data``       in      64     eight 8-bit signed a priori LLRs
+``ldpc_apr_slot``       in      1      LLR slot of the beat
+``ldpc_apr_last``       in      1      last beat of the slot's a priori (beat 512)
+``ldpc_ext_valid``      out     1      extrinsic beat valid
+``ldpc_ext_ready``      in      1      extrinsic beat accepted
+``ldpc_ext_data``       out     64     eight 8-bit signed extrinsic LLRs
+``ldpc_ext_slot``       out     1      LLR slot of the stream
+``ldpc_ext_last``       out     1      last beat of the stream (beat 512)
+``ldpc_ext_final``      out     1      the stream is the codeword's final pass
+``axi_aresetn``         in      1      configuration reset, active low, asynchronous assertion
+``axi_aw*``             in/out         write address: ``valid``, ``ready``, ``addr`` [11:0]
+``axi_w*``              in/out         write data: ``valid``, ``ready``, ``data`` [31:0], ``strb`` [3:0]
+``axi_b*``              in/out         write response: ``valid``, ``ready``, ``resp`` [1:0]
+``axi_ar*``             in/out         read address: ``valid``, ``ready``, ``addr`` [11:0]
+``axi_r*``              in/out         read data: ``valid``, ``ready``, ``data`` [31:0], ``resp`` [1:0]
+``scan_en``             in      1      scan shift enable, also the clock gates' test enable
+``scan_mode``           in      1      scan mode, bypasses the reset synchronizers
+``scan_in``             in      8      scan chain inputs
+``scan_out``            out     8      scan chain outputs
+======================  ======  =====  ==================================================================
 
-The AXI4-Lite port has no PROT signals. Unused address bits 1:0 are ignored.
+The AXI4-Lite port has no PROT  signals. Unused address bits 1:0 are ignored.
 
 Stream handshakes
 -----------------

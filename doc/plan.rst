@@ -36,29 +36,29 @@ Data flows west to east across the die.
 
 The design has one module per file, all prefixed ``hmap_``.
 
-=========================  ==================================================
-module                     function
-=========================  ==================================================
-``hornachos_map``          top level, SRAM wrappers, stream ports
-``hmap_clock_reset``       ``cfg_clk`` divider, reset synchronizers
-``hmap_axil_regs``         AXI4-Lite slave, configuration and status registers
-``hmap_context_control``   slot states, waiting queue, pass queue
-``hmap_equalizer_ingress`` equalizer port, sample slot writes
-``hmap_apriori_stream``    LDPC a priori port, a priori slot writes
-``hmap_extrinsic_stream``  LDPC extrinsic port, extrinsic slot reads
-``hmap_feed``              pass reads, step sequence, flush steps
-``hmap_detector``          branch metrics to LLR, with the pass tag
-``hmap_branch_metric``     32 branch metrics
-``hmap_extend``            16 compare-select-add units
-``hmap_update_array``      W update columns and the branch-metric delay line
-``hmap_update_column``     32 survivor updates
-``hmap_max_star``          one max-star adder
-``hmap_collect``           two 16-input max-star trees, LLR and saturation
-``hmap_packing``           eight LLRs to one extrinsic word
-``hmap_sram_256x64``       wrapper of ``fakeram_256x64``
-``hmap_clock_gate``        wrapper of the integrated clock gate
-``hmap_reset_sync``        wrapper of the two-flop reset synchronizer
-=========================  ==================================================
+==========================  ====================================================
+module                      function
+==========================  ====================================================
+``hornachos_map``           top level, SRAM wrappers, stream ports
+``hmap_clock_reset``        ``cfg_clk`` divider, reset synchronizers
+``hmap_axil_regs``          AXI4-Lite slave, configuration and status registers
+``hmap_context_control``    slot states, waiting queue, pass queue
+``hmap_equalizer_ingress``  equalizer port, sample slot writes
+``hmap_apriori_stream``     LDPC a priori port, a priori slot writes
+``hmap_extrinsic_stream``   LDPC extrinsic port, extrinsic slot reads
+``hmap_feed``               pass reads, step sequence, flush steps
+``hmap_detector``           branch metrics to LLR, with the pass tag
+``hmap_branch_metric``      32 branch metrics
+``hmap_extend``             16 compare-select-add units
+``hmap_update_array``       W update columns and the branch-metric delay line
+``hmap_update_column``      32 survivor updates
+``hmap_max_star``           one max-star adder
+``hmap_collect``            two 16-input max-star trees, LLR and saturation
+``hmap_packing``            eight LLRs to one extrinsic word
+``hmap_sram_256x64``        wrapper of ``fakeram_256x64``
+``hmap_clock_gate``         wrapper of the integrated clock gate
+``hmap_reset_sync``         wrapper of the two-flop reset synchronizer
+==========================  ====================================================
 
 Trellis
 -------
