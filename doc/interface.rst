@@ -170,6 +170,13 @@ both its address and its data have been accepted, in either order, and its
 response is given before the next write is accepted. The read and write
 channels are independent.
 
+A write is handshaked on the edge on which the later of its address and its
+data is accepted, and takes effect on the next edge. A read is handshaked on
+the edge on which its address is accepted, and returns the registers as they
+stand on the next edge. The refusal of a table write is decided by the busy
+flag on the edge on which the write would take effect. An ``ERROR`` clear
+takes effect on that same edge, and an event seen on that edge wins.
+
 Resets
 ------
 
@@ -182,15 +189,17 @@ event                    outcome
                          AXI reads and writes complete as usual
 ``rst_n`` released       ``eq_ready`` and ``ldpc_apr_ready`` rise within four ``clk`` edges of
                          the release; a beat offered from the first cycle after the release
-                         is taken then, as beat 1 of a new codeword in slot 0
+                         is held by the source and taken when ready rises, as beat 1 of a
+                         new codeword in slot 0
 ``axi_aresetn``          at once: ``axi_awready``, ``axi_wready``, ``axi_arready``,
 asserted                 ``axi_bvalid`` and ``axi_rvalid`` low; registers to their defaults,
                          a transaction in progress is dropped without a response
 ``axi_aresetn`` alone    the streams keep running; a pass in progress uses the default table
                          from then on, and its LLRs are not defined
-``axi_aresetn``          the ready outputs rise within four ``cfg_clk`` edges of the
+``axi_aresetn``          the ready outputs rise on the fourth ``cfg_clk`` edge after the
 released                 release; an access offered from the first cycle after the release
-                         is taken then, completes as usual and reads the default
+                         is held by the master, taken when ready rises, and completes as
+                         usual (a read returns the default)
 =======================  ====================================================================
 
 Integration

@@ -372,7 +372,9 @@ enable is the OR of the valid flags of the steps that its registers capture, so
 every register that captures a valid step is clocked exactly as without
 gating. Branches that need no gating still get one gate at the same tree level,
 enabled by a flop that is set once the reset is released, so that the tree
-builder balances like against like and the timer sees a real enable.
+builder balances like against like and the timer sees a real enable. That flop
+sits on the ungated clock, since it cannot be clocked through the gate that it
+enables.
 
 Verification
 ------------

@@ -1,0 +1,56 @@
+export DESIGN_NAME = hornachos_map
+export PLATFORM    = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export HMAP_FLOW_DIR = $(PROJECT_DIR)/flow
+
+# DESIGN
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export WINDOW_COLUMNS = 8
+export VERILOG_TOP_PARAMS = WINDOW_COLUMNS $(WINDOW_COLUMNS)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# TECHNOLOGY SET-UP
+# The cell lists, Vt mix and routing layers are generated from the kit at
+# build time. The top Makefile passes DONT_USE_CELLS again on the command
+# line, because the platform file overwrites it.
+TECH_MK = $(PROJECT_DIR)/build/tech/tech.mk
+include $(TECH_MK)
+
+# CORNERS
+# The flow repairs at the slow and the fast corner. The SRAM has a typical
+# view only, which is loaded at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# Synthesis maps at the slow corner. The stock adder map and Yosys's own ABC
+# pass give adders that miss 850 MHz on this kit, so both are off.
+export CORNER         = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+
+# FLOORPLAN
+export HMAP_UTILIZATION  = 46
+export HMAP_ASPECT_RATIO = 1.5
+export HMAP_CORE_MARGIN  = 2.16
+export HMAP_CHANNEL      = 10.8
+export PRE_FLOORPLAN_TCL  = $(HMAP_FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(HMAP_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(HMAP_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export TAPCELL_TCL = $(HMAP_FLOW_DIR)/taps.tcl
+export PDN_TCL     = $(HMAP_FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HMAP_FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(HMAP_FLOW_DIR)/pins.tcl
+export HMAP_SCAN_CHAINS = 8
+export PLACE_DENSITY = 0.50
+export TNS_END_PERCENT = 100
