@@ -125,3 +125,71 @@ the testbench run (``+test=NAME``), own check or flow run that covers the fix.
        sides of the equalizer and the decoder to be reset with ``rst_n``.
      - ``+test=core_reset`` (reset in mid-codeword), ``+test=errors`` (misplaced
        and missing ``eq_last``)
+
+Review of the specification
+---------------------------
+
+The specification refines the plan and changes it in places: SRAMs are owned by
+slot instead of arbitrated by cycle, the pipeline and pass timing are given to
+the cycle, and the metric width, branch metric and correction table are fixed.
+It was reviewed the same way, against the requirements and the plan alone, and
+was changed for every finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The next pass's first read was placed after the last flush step had
+       entered the branch-metric unit. Its bit 0 then enters two cycles late, for
+       a period of 4,102 + W against the stated 4,100 + W.
+     - medium
+     - The first read is presented in cycle 4,100 + W of the pass before.
+     - ``+test=workload`` (``PASS_CYCLES`` and the period at the port, exact)
+   * - S2
+     - The extend unit was clocked on idle cycles, so while slot 0 fills after a
+       reset it adds whatever the branch-metric output holds. The first pass
+       starts from unequal or unknown state metrics.
+     - medium
+     - The candidates change only on a valid step.
+     - ``+test=core_reset`` and ``+test=workload`` (first pass after a reset,
+       bit-exact); the four-state Icarus simulation
+   * - S3
+     - With valid flags behind the gates that their own OR enables, the last flag
+       of a pass is never cleared, and every gate stays open after the first pass.
+     - medium
+     - The valid flags run on the ungated clock.
+     - power activity of the workload run (gates idle between passes)
+   * - S4
+     - Table writes were refused while the detector is busy. Under steady traffic
+       it is always busy, so after a configuration reset alone the table can
+       never be restored and every later codeword uses the nominal targets.
+     - medium
+     - Table writes are always taken. Passes that start after a write use it, and
+       the LLRs of a pass that runs across it are not defined.
+     - ``+test=registers`` (write during a pass, later passes bit-exact)
+   * - S5
+     - An early ``ldpc_apr_last`` (one beat lost upstream) left the slot waiting
+       for beat 512 for ever, which stalls the decoder and, on both slots, the
+       slice.
+     - medium
+     - The beat with ``ldpc_apr_last``, or beat 512, ends the a priori and queues
+       the pass, and ``APR_FRAMING`` is set.
+     - ``+test=errors``
+   * - S6
+     - ``STATUS`` showed ``DRAINING`` per sample slot, but a draining context has
+       already freed its sample slot, so the code could never appear.
+     - low
+     - The sample slot fields have four states, and two new bits show each LLR
+       slot draining.
+     - ``+test=drain_stall`` (``STATUS`` read during the stalled drain)
+   * - S7
+     - The width derivation gave 5,622 for W = 6, where the bound is 5,657.
+     - low
+     - Corrected. The conclusion, 14 bits, stands.
+     - the model's own check of the spread

@@ -78,10 +78,12 @@ LDPC a priori
 ^^^^^^^^^^^^^
 
 An LLR slot that is waiting for a priori takes 512 beats with its slot number,
-in codeword order. The 512th beat queues the slot's next pass. ``ldpc_apr_last``
-must mark that beat. A beat whose ``ldpc_apr_last`` does not match its
-position sets ``ERROR.APR_FRAMING`` and is otherwise used as if it matched.
-Beats for the two slots may be interleaved.
+in codeword order, and ``ldpc_apr_last`` marks beat 512. The beat that carries
+``ldpc_apr_last``, or beat 512 if none does, ends the a priori and queues the
+slot's next pass. A beat whose ``ldpc_apr_last`` does not match its position
+sets ``ERROR.APR_FRAMING``. A priori words that an early ``ldpc_apr_last`` left
+unwritten keep their old contents, so that pass's LLRs are not defined, but
+the slot is never held. Beats for the two slots may be interleaved.
 
 A beat for a slot that is not waiting for a priori is accepted and discarded,
 and sets ``ERROR.APR_UNEXPECTED``. ``ldpc_apr_ready`` is high whenever the core
@@ -112,7 +114,8 @@ offset   name               access  fields
 0x000    ``ID``             RO      [31:16] 0x484D, [15:8] version 0x01, [7:0] W
 0x004    ``CONTROL``        RW      [3:0] ``PASSES``, detector passes per codeword, default 1
 0x008    ``STATUS``         RO      [2:0], [5:3], [8:6], [11:9] state of sample slot 0 to 3;
-                                    [12], [13] LLR slot 0, 1 in use; [16] detector busy
+                                    [12], [13] LLR slot 0, 1 in use; [14], [15] LLR slot
+                                    0, 1 draining; [16] detector busy
 0x00C    ``ERROR``          W1C     [0] ``EQ_FRAMING``, [1] ``APR_UNEXPECTED``, [2] ``APR_FRAMING``
 0x010    ``PASS_CYCLES``    RO      [15:0] detector cycles of the last pass
 0x014    ``LATENCY``        RO      [7:0] first sample read to first extrinsic write, last pass
@@ -124,16 +127,19 @@ offset   name               access  fields
 The targets default to the nominal E2PR4 levels of the Hornachos-MAP
 specification, and the offsets to zero.
 
-The slot state codes in ``STATUS`` are 0 ``FREE``, 1 ``FILLING``, 2
-``WAITING``, 3 ``ITERATING`` and 4 ``DRAINING``. The detector is busy while a
+The sample slot state codes in ``STATUS`` are 0 ``FREE``, 1 ``FILLING``, 2
+``WAITING`` and 3 ``ITERATING``. A context whose final pass has ended has
+already freed its sample slot, and is seen as its LLR slot draining. The detector is busy while a
 pass is queued or running, from the queueing of a pass until the last flush step
 of the last queued pass has entered the branch-metric unit.
 
 ``PASSES`` of 0 acts as 1. ``PASS_CYCLES`` counts from a pass's first sample
 read to the first cycle in which the detector could start another pass, which
 is the next pass's first read when passes run back to back (:math:`4100 + W`).
-``LATENCY`` is :math:`22 + 2W`. Both are written when they are complete and
-cleared by a core reset. ``PASS_COUNT`` wraps and is cleared by a core reset.
+``LATENCY`` is :math:`22 + 2W`. Both are written when they are complete.
+``PASS_COUNT`` counts a pass when its last extrinsic word is written, and wraps.
+These three are core registers: a core reset clears them and a configuration
+reset leaves them as they are.
 
 Write strobes select the bytes written. A write to an address that is not
 listed, or to a read-only register, changes nothing and returns SLVERR. A read
@@ -150,17 +156,20 @@ detector and a port side at one SRAM                    cannot occur: each SRAM 
                                                         slot's state gives it to one side at a time
 a priori beat for a slot that is not waiting            accepted, discarded, ``APR_UNEXPECTED`` set
 a priori beat while the slot's stream is still sent     the slot is not waiting, so as above
-write to ``TARGET`` or ``OFFSET`` while the detector    refused: the register keeps its value and the
-is busy                                                 response is SLVERR
+write to ``TARGET`` or ``OFFSET`` while the detector    taken at once, OKAY; passes that start after the
+is busy                                                 write use the new value, and the LLRs of a pass that
+                                                        runs across the write are not defined
 write to ``CONTROL`` while a pass runs                  taken at once; a context keeps the pass count that it
-                                                        took with its LLR slot
+                                                        took with its LLR slot (on an edge shared with the
+                                                        write, the value before the write)
 ``ERROR`` clear and a hardware set of the same bit      the set wins, the bit reads 1
 in one cycle
 read and write of one register handshaked in the        the read returns the value before the write
 same ``cfg_clk`` cycle
 ``eq_last`` away from beat 1,024, or missing there      codeword dropped, ``EQ_FRAMING`` set, next beat starts
                                                         a new codeword in the same slot
-``ldpc_apr_last`` away from beat 512, or missing there  ``APR_FRAMING`` set, beat used by its position
+``ldpc_apr_last`` away from beat 512, or missing there  ``APR_FRAMING`` set; the first of that beat and beat
+                                                        512 queues the pass
 two streams ready at once                               sent in the order in which their passes ended
 two contexts waiting for one LLR slot                   the one that completed first takes it
 ======================================================  =======================================================
@@ -173,9 +182,9 @@ channels are independent.
 A write is handshaked on the edge on which the later of its address and its
 data is accepted, and takes effect on the next edge. A read is handshaked on
 the edge on which its address is accepted, and returns the registers as they
-stand on the next edge. The refusal of a table write is decided by the busy
-flag on the edge on which the write would take effect. An ``ERROR`` clear
-takes effect on that same edge, and an event seen on that edge wins.
+stand on the next edge. An ``ERROR`` clear takes effect on that edge, and an
+event seen on that same edge wins. The host should write the table only while
+``STATUS`` shows the detector idle.
 
 Resets
 ------
@@ -187,8 +196,8 @@ event                    outcome
                          every slot, queue and stream emptied; pass counters cleared
 ``rst_n`` alone          ``CONTROL``, ``TARGET``, ``OFFSET`` and ``ERROR`` keep their values;
                          AXI reads and writes complete as usual
-``rst_n`` released       ``eq_ready`` and ``ldpc_apr_ready`` rise within four ``clk`` edges of
-                         the release; a beat offered from the first cycle after the release
+``rst_n`` released       ``eq_ready`` and ``ldpc_apr_ready`` rise on the third or fourth ``clk``
+                         edge after the release; a beat offered from the first cycle after the release
                          is held by the source and taken when ready rises, as beat 1 of a
                          new codeword in slot 0
 ``axi_aresetn``          at once: ``axi_awready``, ``axi_wready``, ``axi_arready``,
@@ -196,8 +205,8 @@ asserted                 ``axi_bvalid`` and ``axi_rvalid`` low; registers to the
                          a transaction in progress is dropped without a response
 ``axi_aresetn`` alone    the streams keep running; a pass in progress uses the default table
                          from then on, and its LLRs are not defined
-``axi_aresetn``          the ready outputs rise on the fourth ``cfg_clk`` edge after the
-released                 release; an access offered from the first cycle after the release
+``axi_aresetn``          the ready outputs rise on the third or fourth ``cfg_clk`` edge after
+released                 the release; an access offered from the first cycle after the release
                          is held by the master, taken when ready rises, and completes as
                          usual (a read returns the default)
 =======================  ====================================================================

@@ -131,9 +131,9 @@ therefore at most
    (W+5) \cdot 511 + 6W = 7725 \quad (W = 10),
 
 which is below :math:`2^{13} = 8192`. The two collect trees add four more
-corrections, at most 24, and the LLR difference stays below 7749. State metrics
+corrections, at most 24, and the LLR difference is at most 7,749. State metrics
 spread by at most :math:`5 \cdot 511`. A width of 14 bits holds every W from 6
-to 10, and 13 bits would not hold W = 6 (5,622 against 4,096).
+to 10, and 13 bits would not hold W = 6 (5,657 against 4,096).
 
 The max-star operator on costs is
 
@@ -163,7 +163,9 @@ compare-select-add per state and step:
    c_t(b) &= \alpha_{t-1}(b[3:0]) + \gamma_t(b)
 
 A core reset clears every candidate to 0, so every state starts equal. The
-unit is max-log: it has no correction term, as section 3.3 of the reference
+candidates change only on a valid step (a sample or a flush step), and hold
+while no step enters, so the first pass after a reset starts from equal state
+metrics however long the slot takes to fill. The unit is max-log: it has no correction term, as section 3.3 of the reference
 allows.
 
 The candidates of step :math:`t` are the survivors of bit :math:`x_{t-4}`,
@@ -249,9 +251,10 @@ them every state metric is equal and the next pass needs no reset. Flush steps
 produce no LLR.
 
 Passes run back to back. When a pass is queued, its first read is presented in
-the cycle after the last flush step of the pass before has entered the
-branch-metric unit, so the start-to-start period of back-to-back passes is
-exactly :math:`4096 + W + 4` cycles (4,108 at W = 8). Every step carries its
+cycle :math:`4100 + W` of the pass before, so that its bit 0 enters the
+branch-metric unit in the cycle after the last flush step, and the
+start-to-start period of back-to-back passes is exactly :math:`4100 + W`
+cycles (4,108 at W = 8). Every step carries its
 pass tag (LLR slot, final pass, first and last bit) through the detector, so
 the pipeline never drains between passes. The pass ends with the write of its
 extrinsic word 511 in cycle :math:`4110 + 2W`.
@@ -370,7 +373,8 @@ update column, the branch-metric unit and the collect unit while no valid step
 is in them, and each group of configuration registers between writes. A gate's
 enable is the OR of the valid flags of the steps that its registers capture, so
 every register that captures a valid step is clocked exactly as without
-gating. Branches that need no gating still get one gate at the same tree level,
+gating. Flush steps count as valid here. The valid flags themselves run on the
+ungated clock, so that each falls again once the last step has passed. Branches that need no gating still get one gate at the same tree level,
 enabled by a flop that is set once the reset is released, so that the tree
 builder balances like against like and the timer sees a real enable. That flop
 sits on the ungated clock, since it cannot be clocked through the gate that it

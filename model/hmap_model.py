@@ -60,8 +60,8 @@ class Table:
 
 DEFAULT_TABLE = Table()
 
-# BRANCH METRICS
 
+# BRANCH METRICS
 
 def branch_metrics(samples, apriori, table):
     samples = np.asarray(samples, dtype=np.int64)[:, None]
@@ -124,7 +124,7 @@ class Arithmetic:
 class Detector:
     """Extend, update array and collect, pass after pass as the pipeline runs them.
 
-    The candidate registers are the only state that one pass leaves to the
+    The candidate registers are the only state of one pass that reaches the
     next. A flush step adds 0 to every branch, so after four of them every
     state metric equals the lowest state metric m of the last data step, and
     the next pass starts from 32 candidates equal to m instead of the 0 that a
@@ -258,7 +258,7 @@ class Context:
 
 
 class Sequencer:
-    """Slots, queues and streams, with every port ready and a priori returned at once."""
+    """Slots, queues and streams, every port ready and a priori returned after each stream."""
 
     def __init__(self, passes, columns, timing=None):
         self.passes = max(1, passes)
