@@ -51,13 +51,14 @@ module hmap_apriori_stream (
     end
 
     // BEAT CHECKS
-    // A beat for a slot that is not waiting is taken and dropped. A wrong
-    // ldpc_apr_last is reported, and the beat is still used by its position.
+    // A beat for a slot that is not waiting is taken and dropped. An early
+    // ldpc_apr_last still ends the slot's a priori, so the slot is not held
+    // when the decoder cuts a stream short.
     assign apriori_write = beat_valid & apriori_waiting[beat_slot];
     assign apriori_write_slot = beat_slot;
     assign apriori_write_word = position[9 * beat_slot +: 9];
     assign final_beat = apriori_write_word == 9'd511;
-    assign apriori_done = apriori_write & final_beat;
+    assign apriori_done = apriori_write & (beat_last | final_beat);
     assign apriori_done_slot = beat_slot;
     assign unexpected = beat_valid & ~apriori_waiting[beat_slot];
     assign framing_error = apriori_write & (beat_last ^ final_beat);
@@ -68,7 +69,7 @@ module hmap_apriori_stream (
             if (!core_reset_n) begin
                 position[9 * slot +: 9] <= 9'd0;
             end else if (apriori_write && beat_slot == slot) begin
-                position[9 * slot +: 9] <= position[9 * slot +: 9] + 9'd1;
+                position[9 * slot +: 9] <= beat_last ? 9'd0 : position[9 * slot +: 9] + 9'd1;
             end
         end
 

@@ -31,7 +31,6 @@ module hmap_axil_regs #(
     output [3:0]   passes,
 
     // CORE STATUS
-    input          detector_busy,
     input  [16:0]  status,
     input  [15:0]  pass_cycles,
     input  [7:0]   latency,
@@ -113,12 +112,10 @@ module hmap_axil_regs #(
     wire control_select = write_address == CONTROL_ADDRESS;
     wire error_select   = write_address == ERROR_ADDRESS;
 
-    // Table writes are refused while a pass is queued or running.
-    assign write_allowed = control_select | error_select | (table_select & ~detector_busy);
+    assign write_allowed = control_select | error_select | table_select;
 
-    wire target_write = write_perform & target_select & ~detector_busy;
-    wire offset_write = write_perform & offset_select & ~detector_busy;
-    wire config_write = write_perform & (control_select | error_select);
+    wire target_write = write_perform & target_select;
+    wire offset_write = write_perform & offset_select;
 
     // BRANCH TABLES
     genvar branch;
@@ -160,16 +157,21 @@ module hmap_axil_regs #(
     wire       control_write = write_perform & control_select & write_strobe[0];
     wire [2:0] error_clear   = {3{write_perform & error_select & write_strobe[0]}} & write_data[2:0];
 
-    // A hardware set wins over a clear in the same cycle.
     always @(posedge control_clock) begin
-        if (!cfg_reset_n) begin
+        if (!cfg_reset_n)
             passes_reg <= 4'd1;
-            error_reg  <= 3'b000;
-        end else begin
-            if (control_write)
-                passes_reg <= write_data[3:0];
+        else if (control_write)
+            passes_reg <= write_data[3:0];
+    end
+
+    // A hardware set wins over a clear in the same cycle. The error bits sit on
+    // the handshake clock, because a gate enabled by the core's events races the
+    // divided clock in zero-delay simulation and drops about half of them there.
+    always @(posedge handshake_clock) begin
+        if (!cfg_reset_n)
+            error_reg <= 3'b000;
+        else
             error_reg <= (error_reg & ~error_clear) | error_events;
-        end
     end
 
     assign passes = passes_reg;
@@ -265,7 +267,7 @@ module hmap_axil_regs #(
 
     hmap_clock_gate u_control_gate (
         .clock       (cfg_clk),
-        .enable      (config_write | (|error_events) | ~cfg_reset_n),
+        .enable      (control_write | ~cfg_reset_n),
         .scan_enable (scan_en),
         .gated_clock (control_clock)
     );

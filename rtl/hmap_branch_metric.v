@@ -11,15 +11,15 @@ module hmap_branch_metric (
 
     wire [7:0]  zero_cost;       // max(0, L)
     wire [7:0]  one_cost;        // max(0, -L), 128 for L = -128
-    wire [15:0] apriori_costs;
+    reg  [15:0] apriori_costs;   // one_cost, zero_cost
     reg         flush_stage;
 
     // A PRIORI TERM
     assign zero_cost = apriori[7] ? 8'd0 : apriori;
     assign one_cost = apriori[7] ? 8'd0 - apriori : 8'd0;
-    assign apriori_costs = {one_cost, zero_cost};
 
     always @(posedge clock) begin
+        apriori_costs <= {one_cost, zero_cost};
         flush_stage <= flush;
     end
 
@@ -31,15 +31,13 @@ module hmap_branch_metric (
             wire [7:0]  falling;      // T - y
             wire [7:0]  magnitude;
             wire [5:0]  clipped;
-            wire [8:0]  fixed_cost;
             reg  [5:0]  distance;
-            reg  [8:0]  fixed_stage;
             wire [7:0]  scaled;
             wire [3:0]  unused_fraction;
             wire [9:0]  total;
             reg  [8:0]  metric;
 
-            // STAGE 1, DISTANCE AND FIXED COST
+            // STAGE 1, DISTANCE
             // Both differences are formed at once and one is selected, to leave
             // room ahead of this stage for the feed's sample select.
             assign target = {targets[8 * b + 7], targets[8 * b + 7:8 * b]};
@@ -47,16 +45,14 @@ module hmap_branch_metric (
             assign falling = targets[8 * b + 7:8 * b] - sample;
             assign magnitude = rising[8] ? falling : rising[7:0];
             assign clipped = (magnitude[7:6] == 2'b00) ? magnitude[5:0] : 6'd63;
-            assign fixed_cost = {1'b0, offsets[8 * b + 7:8 * b]} + {1'b0, apriori_costs[8 * (b / 16) + 7:8 * (b / 16)]};
 
             always @(posedge clock) begin
                 distance <= clipped;
-                fixed_stage <= fixed_cost;
             end
 
-            // STAGE 2, SQUARE AND SATURATION
+            // STAGE 2, SQUARE, OFFSET AND A PRIORI COST
             assign {scaled, unused_fraction} = {6'd0, distance} * {6'd0, distance};
-            assign total = {2'b00, scaled} + {1'b0, fixed_stage};
+            assign total = {2'b00, scaled} + {2'b00, offsets[8 * b + 7:8 * b]} + {2'b00, apriori_costs[8 * (b / 16) + 7:8 * (b / 16)]};
 
             always @(posedge clock) begin
                 if (flush_stage)

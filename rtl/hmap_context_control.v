@@ -1,4 +1,4 @@
-// Slot states, waiting and pass queues, stream order, pass counters and status of the core.
+// Slot states, waiting and pass queues, pending streams, pass counters and status of the core.
 module hmap_context_control (
     input         clk,
     input         core_reset_n,
@@ -47,7 +47,6 @@ module hmap_context_control (
 
     // CONFIGURATION AND STATUS
     input  [3:0]  passes,
-    output        detector_busy,
     output [16:0] status,
     output [15:0] pass_cycles,
     output [7:0]  latency,
@@ -77,9 +76,7 @@ module hmap_context_control (
     reg  [7:0]  llr_passes_left;
     reg  [1:0]  llr_first;
     reg  [1:0]  pass_queued;
-    reg         pass_older;                // queued first when both are queued
     reg  [1:0]  stream_pending;
-    reg         stream_older;
     reg  [12:0] cycle_count;
     reg  [12:0] last_pass_cycles;
     reg  [7:0]  last_latency;
@@ -90,6 +87,8 @@ module hmap_context_control (
 
     wire        control_enable;
     wire [1:0]  llr_free;
+    wire [1:0]  llr_draining;
+    wire        detector_busy;
     wire        take;
     wire        take_slot;
     wire [1:0]  waiting_head;
@@ -130,15 +129,19 @@ module hmap_context_control (
     assign pass_count_setting = (passes == 4'd0) ? 4'd1 : passes;
 
     // QUEUE HEADS
+    // A slot queues its next pass only after its own pass has run, so both
+    // slots are queued only if they were queued in the same cycle, and slot 0
+    // then goes first. For the same reason, at most one stream is pending
+    // while the other slot's stream is being sent.
     assign pass_valid = pass_queued != 2'b00;
-    assign pass_llr_slot = pass_queued[1] & (~pass_queued[0] | pass_older);
+    assign pass_llr_slot = ~pass_queued[0];
     assign pass_sample_slot = llr_sample_slot[2 * pass_llr_slot +: 2];
     assign pass_first = llr_first[pass_llr_slot];
     assign pass_final = llr_passes_left[4 * pass_llr_slot +: 4] == 4'd1;
 
     assign stream_valid = stream_pending != 2'b00;
-    assign stream_slot = stream_pending[1] & (~stream_pending[0] | stream_older);
-    assign stream_final = llr_state[3 * stream_slot +: 3] == LLR_DRAIN;
+    assign stream_slot = stream_pending[1];
+    assign stream_final = llr_draining[stream_slot];
 
     // QUEUE EVENTS
     assign pass_push[0] = (take & ~take_slot) | (apriori_done & ~apriori_done_slot);
@@ -154,8 +157,7 @@ module hmap_context_control (
     assign insert_index = waiting_count[1:0] - {1'b0, take};
     assign waiting_shifted = {2'b00, waiting_queue[7:2]};
 
-    // PASS AND STREAM ORDER
-    // Of two passes queued in one cycle, slot 0 goes first.
+    // PASS QUEUE AND PENDING STREAMS
     always @(posedge control_clock) begin
         if (!core_reset_n) begin
             pass_queued <= 2'b00;
@@ -163,18 +165,6 @@ module hmap_context_control (
         end else begin
             pass_queued <= (pass_queued & ~pass_pop) | pass_push;
             stream_pending <= (stream_pending & ~stream_pop) | stream_push;
-        end
-
-        if (pass_push[1]) begin
-            pass_older <= 1'b0;
-        end else if (pass_push[0]) begin
-            pass_older <= 1'b1;
-        end
-
-        if (stream_push[1]) begin
-            stream_older <= 1'b0;
-        end else if (stream_push[0]) begin
-            stream_older <= 1'b1;
         end
     end
 
@@ -246,7 +236,7 @@ module hmap_context_control (
     assign apriori_waiting[1] = llr_state[5:3] == LLR_APRIORI;
 
     // PASS COUNTERS
-    // One counter serves both figures: it starts at the first read, and the
+    // One counter serves both figures. It starts at the first read, and the
     // first extrinsic write of a pass always comes before the next first read.
     always @(posedge control_clock) begin
         if (!core_reset_n) begin
@@ -293,8 +283,10 @@ module hmap_context_control (
     end
 
     // STATUS
+    assign llr_draining[0] = llr_state[2:0] == LLR_DRAIN;
+    assign llr_draining[1] = llr_state[5:3] == LLR_DRAIN;
     assign detector_busy = pass_valid | feed_busy;
-    assign status = {detector_busy, 2'b00, ~llr_free, 1'b0, sample_state[7:6], 1'b0, sample_state[5:4], 1'b0, sample_state[3:2], 1'b0, sample_state[1:0]};
+    assign status = {detector_busy, llr_draining, ~llr_free, 1'b0, sample_state[7:6], 1'b0, sample_state[5:4], 1'b0, sample_state[3:2], 1'b0, sample_state[1:0]};
     assign pass_cycles = {3'b000, last_pass_cycles};
     assign latency = last_latency;
     assign pass_count = {final_passes_ended, passes_ended};

@@ -1,4 +1,4 @@
-// Detector datapath from a trellis step to its extrinsic LLR, 12 + 2W cycles later.
+// Detector datapath from a trellis step to its extrinsic LLR.
 module hmap_detector #(
     parameter WINDOW_COLUMNS = 8
 ) (
@@ -27,10 +27,12 @@ module hmap_detector #(
     reg  [4*LATENCY-1:0]      tag_line;
     reg                       llr_valid_stage;
 
+    wire                      line_enable;
     wire                      branch_metric_enable;
     wire                      extend_enable;
     wire [WINDOW_COLUMNS-1:0] column_enable;
     wire                      collect_enable;
+    wire                      line_clock;
     wire                      branch_metric_clock;
     wire                      extend_clock;
     wire                      collect_clock;
@@ -39,22 +41,33 @@ module hmap_detector #(
     wire [447:0]              survivors;
 
     // STEP DELAY LINES
-    // These stay on the free clock because the gate enables are formed from them.
-    always @(posedge clk) begin
+    // The lines hold only while no step enters and every valid flag is 0. A
+    // shift would then leave the flags at 0, so holding changes nothing that a
+    // flag marks as valid.
+    assign line_enable = step_valid | (|valid_line) | llr_valid_stage | ~core_reset_n;
+
+    hmap_clock_gate u_line_gate (
+        .clock       (clk),
+        .enable      (line_enable),
+        .scan_enable (scan_en),
+        .gated_clock (line_clock)
+    );
+
+    always @(posedge line_clock) begin
         if (!core_reset_n)
             valid_line <= {LLR_STAGE{1'b0}};
         else
             valid_line <= {valid_line[LLR_STAGE-1:1], step_valid};
     end
 
-    always @(posedge clk) begin
+    always @(posedge line_clock) begin
         if (!core_reset_n)
             llr_valid_stage <= 1'b0;
         else
             llr_valid_stage <= valid_line[LLR_STAGE] & ~flush_line[LLR_STAGE];
     end
 
-    always @(posedge clk) begin
+    always @(posedge line_clock) begin
         flush_line <= {flush_line[LLR_STAGE-1:1], step_flush};
         apriori_line <= {apriori_line[8*LLR_STAGE-9:0], step_apriori};
         tag_line <= {tag_line[4*LATENCY-5:0], step_tag};
@@ -64,7 +77,7 @@ module hmap_detector #(
     // A register is clocked whenever the step it captures is valid, so valid
     // steps move exactly as on a free clock and every bit meets the same
     // survivors and branch metrics as without gating. A register held through
-    // an idle cycle holds idle data, and the free valid line marks it so. Idle
+    // an idle cycle holds idle data, and the valid line marks it so. Idle
     // cycles come only after a pass's W + 4 flush steps, which are valid steps,
     // so a real bit never meets idle data. The extend holds its candidates
     // across idle cycles, which keeps the equal state metrics that the flush

@@ -51,6 +51,8 @@ module hmap_feed #(
     localparam [12:0] LAST_BIT   = 4095;
 
     reg  [12:0] pass_cycle;
+    reg         last_cycle;
+    reg  [9:0]  word_to_read;              // 512 once every word has been read
     reg         current_llr_slot;
     reg  [1:0]  current_sample_slot;
     reg         current_first;
@@ -65,7 +67,6 @@ module hmap_feed #(
 
     wire        feed_enable;
     wire        feed_clock;
-    wire        last_cycle;
     wire        next_word;
     wire        read;
     wire [8:0]  read_word;
@@ -82,7 +83,7 @@ module hmap_feed #(
 
     // FEED CLOCK
     assign feed_busy = feed_active | middle_valid | step_valid;
-    assign feed_enable = pass_valid | feed_busy | ~core_reset_n;
+    assign feed_enable = pass_valid | feed_active | middle_valid | ~core_reset_n;
 
     hmap_clock_gate u_feed_gate (
         .clock       (clk),
@@ -94,21 +95,30 @@ module hmap_feed #(
     // PASS SEQUENCE
     // A queued pass starts in the last cycle of the pass before, so its bit 0
     // enters the detector right after that pass's last flush step.
-    assign last_cycle = pass_cycle == LAST_CYCLE;
     assign pass_start = pass_valid & (~feed_active | last_cycle);
 
-    always @(posedge feed_clock) begin
+    // The flags run on the control clock, so each falls again after the
+    // feed clock has stopped.
+    always @(posedge control_clock) begin
         if (!core_reset_n) begin
             feed_active <= 1'b0;
+            last_cycle <= 1'b0;
             first_read <= 1'b0;
             feed_free <= 1'b0;
         end else begin
             feed_active <= pass_start | (feed_active & ~last_cycle);
+            last_cycle <= feed_active & (pass_cycle == LAST_CYCLE - 13'd1);
             first_read <= pass_start;
-            feed_free <= feed_active & last_cycle;
+            feed_free <= last_cycle;
         end
+    end
 
+    always @(posedge feed_clock) begin
         pass_cycle <= pass_start ? 13'd0 : pass_cycle + 13'd1;
+
+        if (read) begin
+            word_to_read <= {1'b0, read_word} + 10'd1;
+        end
 
         if (pass_start) begin
             current_llr_slot <= pass_llr_slot;
@@ -119,9 +129,9 @@ module hmap_feed #(
     end
 
     // READ REQUESTS
-    assign next_word = feed_active & (pass_cycle[2:0] == 3'd7) & (pass_cycle[12:3] < 10'd511);
+    assign next_word = feed_active & (pass_cycle[2:0] == 3'd7) & ~word_to_read[9];
     assign read = pass_start | next_word;
-    assign read_word = pass_start ? 9'd0 : pass_cycle[11:3] + 9'd1;
+    assign read_word = pass_start ? 9'd0 : word_to_read[8:0];
     assign read_sample_slot = pass_start ? pass_sample_slot : current_sample_slot;
     assign read_llr_slot = pass_start ? pass_llr_slot : current_llr_slot;
     assign read_apriori = pass_start ? ~pass_first : ~current_first;
@@ -189,8 +199,9 @@ module hmap_feed #(
     end
 
     // STEP PIPELINE
-    // Tag: last bit, first bit, final pass, LLR slot.
-    always @(posedge feed_clock) begin
+    // The tag holds, from bit 3 down, the last bit, the first bit, the final
+    // pass flag and the LLR slot.
+    always @(posedge control_clock) begin
         if (!core_reset_n) begin
             middle_valid <= 1'b0;
             step_valid <= 1'b0;
@@ -198,7 +209,9 @@ module hmap_feed #(
             middle_valid <= feed_active;
             step_valid <= middle_valid;
         end
+    end
 
+    always @(posedge feed_clock) begin
         middle_flush <= pass_cycle[12];
         middle_index <= pass_cycle[2:0];
         middle_tag <= {pass_cycle == LAST_BIT, first_read, current_final, current_llr_slot};

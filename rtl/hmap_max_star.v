@@ -1,4 +1,4 @@
-// Max-star of two path costs: the lower cost less a table correction.
+// Max-star of two path costs, the lower cost less a table correction.
 module hmap_max_star (
     input  [13:0] first,
     input  [13:0] second,

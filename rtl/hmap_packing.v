@@ -41,8 +41,8 @@ module hmap_packing (
     integer     half;
 
     // PACKING CLOCK
-    // The gate is the enable of the word and position registers: they move
-    // on every valid LLR and hold otherwise.
+    // The gate acts as the enable of the word and position registers, which
+    // move on every valid LLR and hold otherwise.
     assign packing_enable = llr_valid | ~core_reset_n;
 
     hmap_clock_gate u_packing_gate (
@@ -76,7 +76,7 @@ module hmap_packing (
 
     // SRAM PORT REGISTERS
     // The stream reads a slot only after that slot's pass has ended, so a
-    // read and a write never meet at one SRAM.
+    // read and a write do not meet at one SRAM.
     always @(posedge control_clock) begin
         for (slot = 0; slot < 2; slot = slot + 1) begin
             if (extrinsic_read && extrinsic_read_slot == slot) begin

@@ -1,4 +1,4 @@
-// The window's update columns, each with its own clock gate and branch-metric register.
+// The window's update columns with their clock gates and the branch-metric delay line.
 module hmap_update_array #(
     parameter WINDOW_COLUMNS = 8
 ) (

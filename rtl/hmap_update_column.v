@@ -1,4 +1,4 @@
-// One window column: every soft survivor advanced by one trellis step in two stages.
+// One window column, which advances every soft survivor by one trellis step in two stages.
 module hmap_update_column (
     input          clock,
     input  [447:0] survivors_in,    // state s and bit value x in bits 14(2s+x)+13..14(2s+x)

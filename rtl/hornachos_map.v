@@ -64,7 +64,6 @@ module hornachos_map #(
     wire [255:0]  targets;
     wire [255:0]  offsets;
     wire [3:0]    passes;
-    wire          detector_busy;
     wire [16:0]   status;
     wire [15:0]   pass_cycles;
     wire [7:0]    latency;
@@ -184,7 +183,6 @@ module hornachos_map #(
         .targets       (targets),
         .offsets       (offsets),
         .passes        (passes),
-        .detector_busy (detector_busy),
         .status        (status),
         .pass_cycles   (pass_cycles),
         .latency       (latency),
@@ -229,7 +227,6 @@ module hornachos_map #(
         .stream_done           (stream_done),
         .stream_done_slot      (stream_done_slot),
         .passes                (passes),
-        .detector_busy         (detector_busy),
         .status                (status),
         .pass_cycles           (pass_cycles),
         .latency               (latency),
