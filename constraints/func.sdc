@@ -35,11 +35,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # Functional mode bypasses no reset synchronizer.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Functional mode holds the scan flops on their data inputs. The flow sets FLOW_SCAN_EN_FREE to leave
-# scan_en free, so that the shift paths between scan flops also get hold repair there.
-if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Functional mode holds the scan flops on their data inputs. The kit's scan flops keep their scan-input
+# checks under this case, so the flow still repairs hold on the shift paths with this file.
+set_case_analysis 0 [get_ports scan_en]
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -171,6 +171,7 @@ same ``cfg_clk`` cycle
 ``ldpc_apr_last`` away from beat 512, or missing there  ``APR_FRAMING`` set; the first of that beat and beat
                                                         512 queues the pass
 two streams ready at once                               sent in the order in which their passes ended
+both LLR slots queue a pass in the same cycle           slot 0's pass runs first
 two contexts waiting for one LLR slot                   the one that completed first takes it
 ======================================================  =======================================================
 

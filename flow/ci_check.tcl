@@ -1,11 +1,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(HMAP_CHECK_DB)
 set block [ord::get_db_block]
 set failures {}
 
 # CONSTRAINTS
-tee -quiet -variable sdc_log {read_sdc $::env(SDC_FILE)}
+tee -quiet -variable sdc_log [list read_sdc $::env(SDC_FILE)]
 foreach line [split $sdc_log "\n"] {
   if {[regexp {not found|matches no|no .* objects} $line]} {
     lappend failures "constraint matches nothing: $line"

@@ -4,7 +4,7 @@ set chain_count $::env(HMAP_SCAN_CHAINS)
 # SCAN FLOPS BY CLOCK
 set cfg_names {}
 foreach register [all_registers -clock cfg_clk -cells] {
-  dict set cfg_names [get_full_name $register] 1
+  dict set cfg_names [[sta::sta_to_db_inst $register] getName] 1
 }
 
 set core_flops {}
