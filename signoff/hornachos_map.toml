@@ -9,3 +9,32 @@ gds = "build/flow/results/asap7/hornachos_map/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through two-flop synchronizers"
+
+# Shift mode takes its own entry, because scan_mode bypasses both synchronizers there.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "scan_mode routes both resets past their synchronizers, and the tester holds them steady through a shift"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after floorplanning and stitched after global placement, so scan_in is unread and scan_out tied low in the RTL"
