@@ -380,6 +380,241 @@ builder balances like against like and the timer sees a real enable. That flop
 sits on the ungated clock, since it cannot be clocked through the gate that it
 enables.
 
+Timing constraints
+------------------
+
+The block has one clock input, ``clk``, and one clock made inside it,
+``cfg_clk``. Both are timed in each of two modes, and every constraint file is
+read from the project's root in ps and fF, the units of the ASAP7 cell
+libraries. ``constraints/func.sdc`` holds the functional mode and
+``constraints/shift.sdc`` the scan shift mode.
+
+Clocks
+^^^^^^
+
+=============  ==========================================  ==========  ==========
+clock          source                                      ``func``    ``shift``
+=============  ==========================================  ==========  ==========
+``clk``        port ``clk``                                1,176.5 ps  10,000 ps
+``cfg_clk``    ``u_clock_reset.u_cfg_clk_buffer/Y``,       2,353 ps    20,000 ps
+               divided by 2 from ``clk``
+=============  ==========================================  ==========  ==========
+
+Each clock has an uncertainty of 35 ps for setup and 8 ps for hold. Paths
+between ``clk`` and ``cfg_clk`` are timed as one family, because the divider
+follows ``clk_phase`` and ``cfg_clk`` rises on the ``clk`` edges on which the
+SoC's AXI master clock rises. The generated clock sits on the buffer after the
+divider flop, since the tree builder stops on one defined at a flop's own
+output. The name is that of flat synthesis, which writes the hierarchy with
+dots.
+
+Cell and net delays are derated by 5% early and late. The SRAM has a typical
+view only, so its cell delays are derated by 10%.
+
+Ports
+^^^^^
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
+Delays count from the mean clock arrival at our own registers (``source
+/opt/signoff/sdc.tcl`` and ``at_mean_arrival``), so before the clock tree they
+are plain delays against the clock, and after it they carry a reference pin.
+Minimum delays are 0 throughout.
+
+==================  ===========  ==========  ==============  ==============
+interface           edge         clock       ``func`` delay  ``shift`` delay
+==================  ===========  ==========  ==============  ==============
+``clk_phase``       southwest    ``clk``     420 ps          4,000 ps
+equalizer           west         ``clk``     420 ps          4,000 ps
+LDPC a priori       east         ``clk``     600 ps          4,000 ps
+LDPC extrinsic      east         ``clk``     600 ps          4,000 ps
+AXI4-Lite           south        ``cfg_clk`` 1,100 ps        8,000 ps
+scan                west, east   ``clk``     470.6 ps        4,000 ps
+==================  ===========  ==========  ==============  ==============
+
+The scan ports and every port in shift get 40% of their clock's period. The
+two resets have no port delay and are bounded instead (see below).
+
+Modes
+^^^^^
+
+=========  ==============  ============
+mode       ``scan_mode``   ``scan_en``
+=========  ==============  ============
+``func``   0               0
+``shift``  1               1
+=========  ==============  ============
+
+The flow reads ``func.sdc`` alone. The kit's scan flops keep their setup and
+hold checks on ``SI`` under any value of ``SE``, so the flow also repairs
+hold on the shift paths from one scan flop to the next with the functional
+case analysis. We saw this in OpenSTA on two stitched ``SDFHx1`` flops, whose
+``SI`` checks reported the same slacks with ``scan_en`` free, at 0 and at 1.
+The shift file therefore serves sign-off only.
+
+After the clock tree the flow sets ``::clock_tree_built`` to 1 and sources
+``func.sdc`` again. Both files then mark every clock propagated, and the port
+delays take their reference pins.
+
+Note that OpenSTA times no ICG output whose ``SE`` is held at 1, so the
+registers behind clock gates are untimed in our own ``shift`` sessions.
+Sign-off times them.
+
+Exceptions
+^^^^^^^^^^
+
+=====================================  ============  ==========================================
+exception                              modes         reason
+=====================================  ============  ==========================================
+``set_case_analysis`` on               both          the mode's test setting (table above)
+``scan_mode`` and ``scan_en``
+``create_generated_clock cfg_clk``     both          the divider's output, defined after it
+``set_max_delay -ignore_clock_latency  both          asynchronous reset, bounded to one
+-from rst_n``                                        ``clk`` period
+``set_max_delay -ignore_clock_latency  both          asynchronous reset, bounded to one
+-from axi_aresetn``                                  ``cfg_clk`` period
+``set_false_path -hold -from rst_n``,  both          the release is retimed by a two-flop
+``-from axi_aresetn``                                synchronizer in ``func``, and held
+                                                     steady by the tester in ``shift``
+=====================================  ============  ==========================================
+
+In ``func`` each reset reaches only the set and clear pins of its
+synchronizer. OpenSTA does not follow the set arc on to the synchronizer's
+output, so the drop of the gated valid and ready outputs is timed as the
+synchronizer's clocked output, which takes the same wires. In ``shift``
+``scan_mode`` routes each reset past its synchronizer to every synchronous
+reset and to the handshake gates, and the bound covers all of them. No
+multicycle path, clock group or disabled arc is used.
+
+Sign-off configuration
+^^^^^^^^^^^^^^^^^^^^^^
+
+The resets are listed as ``reset`` crossings in ``func`` and as ``other`` in
+``shift``, where the bypass is not a synchronizer. Scan is listed as inserted
+at layout with ``scan_en`` held at 0, since the RTL has the scan ports but
+neither the scan flops nor the chains.
+
+Stage setup margins
+-------------------
+
+Each stage of the flow must reach its setup margin as worst slack at the slow
+corner, with the stage's own parasitic estimate and the full constraints,
+derates and uncertainty included. The sign-off slack on extracted parasitics
+must then lie no more than the global-route margin below the global-route
+slack.
+
+=================  =======  ==============================================
+stage              margin   what it covers until sign-off
+=================  =======  ==============================================
+placement          115 ps   clock skew at the critical registers, and all below
+clock tree         75 ps    global routes against placement estimates, and all below
+global route       50 ps    detailed routing and extraction
+=================  =======  ==============================================
+
+We derive the margins from the bottom up.
+
+- Global route, 50 ps. The layer RC table is correlated with OpenRCX to 50 ps
+  of slack on the 1,000 worst endpoints, and no closer agreement is
+  guaranteed, so sign-off may lie up to that far below the global-route
+  estimate.
+- Clock tree, 50 + 25 ps. We expect the critical paths (the extend recursion
+  and the max-star columns) to carry about 250 ps of wire delay, and global
+  routes to run about 10% longer than the placement estimate around the SRAM
+  rows and through the butterfly wiring.
+- Placement, 75 + 40 ps. Placement sees ideal clocks. The tree's skew budget
+  is 80 ps over the whole block, and the critical registers sit close
+  together on neighbouring leaves, so we allow half of it.
+
+These are planned figures. The runs table records what each stage reached.
+
+Technology set-up
+-----------------
+
+``flow/tech/make_tech.tcl`` reads the installed ASAP7 platform at build time
+and writes ``build/tech/tech.mk``, which ``flow/config.mk`` includes, and
+``build/tech/cells.tsv``, which lists every cell of the kit with its threshold,
+whether the flow may use it and why not. It copies no kit file. It stops with
+an error if a library is missing, if the corners list different cells, or if a
+bar matches no cell, and it only narrows what the platform allows. Run it from
+the project's root with ``tclsh flow/tech/make_tech.tcl build/tech``, which the
+Makefile does on its own.
+
+==============================  ==================================================
+bar                             reason
+==============================  ==================================================
+``*x1p*``, ``*xp*``,            the platform's own bars, kept as they are
+``SDF*``, ``ICG*``
+``DFFHQx4``                     no scan twin, since no scan flop has a true output
+``DFFASRHQNx1``                 asynchronous set and reset, which no scan flop has
+``DFFL*``                       negative-edge flops
+``DHLx*``, ``DLLx2``, ``DLLx3`` latches (``DLLx1`` in LVT stays for scan lockups)
+``*_SRAM``                      SRAM threshold
+``DFF*``, ``DLL*`` in RVT       flops and lockup latches are LVT
+and SLVT
+==============================  ==================================================
+
+Our own scripts and RTL place the scan flops, the clock gates and the reset
+synchronizers' flops on purpose. The flow's tools never choose them, and never
+resize them either.
+
+``ASAP7_USE_VT`` is ``LVT RVT SLVT``. LVT comes first, so it gives the flops,
+tie cells and hold buffers, and ``CTS_BUF_LIST`` holds LVT buffers only. SLVT
+serves the critical paths and the clock trunk (``TECH_TRUNK_BUFFERS``), and
+must stay within the specification's share of cells. RVT is there for leakage
+recovery on paths with slack.
+
+Signals route on M2 to M7 and clocks from M4 up. M8 and M9 carry power only.
+``TECH_DONT_USE_CELLS`` must be given on make's command line as
+``DONT_USE_CELLS``, because the platform's ``config.mk`` sets that variable
+outright.
+
+Floorplan and scan check
+------------------------
+
+``scripts/check_floorplan.tcl`` holds the placed database and the flow's
+settings to the plan. It runs in OpenROAD with the flow's environment, reads
+``$RESULTS_DIR/$HMAP_CHECK_DB`` (``3_3_place_gp.odb`` unless told otherwise),
+prints one PASS or FAIL line per check and exits with 1 on any failure.
+
+=====================  ===========================================================
+check                  passes when
+=====================  ===========================================================
+settings               utilization 46, aspect 1.5, 8 chains, signals M2 to M7,
+                       every bar of ``tech.mk`` in ``DONT_USE_CELLS``, the same Vt list
+outline                the die is 3:2 to within 0.1%
+utilization            cells, taps and SRAMs over the core lie within 1 point of 46%
+SRAMs                  16, R0 or MY only, 8 flush with each of the north and south core edges
+keep-outs              every pin edge faces its pair's pin edge across 10 um or more,
+                       a soft blockage covers each channel, no row lies in an SRAM's halo
+rows                   all on the placement site, inside the core, and covering the core
+                       outside the SRAM keep-outs to within four rows' area
+pins                   each port on its planned edge (table below), on M2 to M7
+supply layers          VDD and VSS straps on M8 and M9, and no signal net has straps
+cells                  no cell that the technology set-up bars, apart from our own
+                       scan flops, clock gates and synchronizer flops
+scan                   8 chains from ``scan_in[i]`` to ``scan_out[i]``, each on one
+                       clock, the ``cfg_clk`` chains at most half as long as the
+                       shortest ``clk`` chain, every scan flop on a chain, and the
+                       divider, phase register and synchronizers off the chains
+=====================  ===========================================================
+
+The outline steps by eight rows, which moves utilization by about 1.2 points
+at this size, so a core sized from the right area lands within 0.6 points of
+the target. Taps and tie cells take the rest of the 1-point tolerance. An
+unstitched chain fails the scan check.
+
+=====================================  =========================================
+ports                                  planned edge
+=====================================  =========================================
+``clk``, ``clk_phase``, ``rst_n``      west or south, within a third of the die
+                                       from the southwest corner
+``eq_*``, ``scan_en``, ``scan_mode``,  west
+``scan_in*``
+``ldpc_apr_*``                         east, upper half
+``ldpc_ext_*``                         east, lower half
+``scan_out*``                          east
+``axi_*``                              south, between the south SRAM groups
+=====================================  =========================================
+
 Verification
 ------------
 
