@@ -420,16 +420,16 @@ Delays count from the mean clock arrival at our own registers (``source
 are plain delays against the clock, and after it they carry a reference pin.
 Minimum delays are 0 throughout.
 
-==================  ===========  ==========  ==============  ==============
-interface           edge         clock       ``func`` delay  ``shift`` delay
-==================  ===========  ==========  ==============  ==============
-``clk_phase``       southwest    ``clk``     420 ps          4,000 ps
-equalizer           west         ``clk``     420 ps          4,000 ps
-LDPC a priori       east         ``clk``     600 ps          4,000 ps
-LDPC extrinsic      east         ``clk``     600 ps          4,000 ps
-AXI4-Lite           south        ``cfg_clk`` 1,100 ps        8,000 ps
-scan                west, east   ``clk``     470.6 ps        4,000 ps
-==================  ===========  ==========  ==============  ==============
+==================  ============  ============  ===============  ===============
+interface           edge          clock         ``func`` delay   ``shift`` delay
+==================  ============  ============  ===============  ===============
+``clk_phase``       southwest     ``clk``       420 ps           4,000 ps
+equalizer           west          ``clk``       420 ps           4,000 ps
+LDPC a priori       east          ``clk``       600 ps           4,000 ps
+LDPC extrinsic      east          ``clk``       600 ps           4,000 ps
+AXI4-Lite           south         ``cfg_clk``   1,100 ps         8,000 ps
+scan                west, east    ``clk``       470.6 ps         4,000 ps
+==================  ============  ============  ===============  ===============
 
 The scan ports and every port in shift get 40% of their clock's period. The
 two resets have no port delay and are bounded instead (see below).
@@ -462,20 +462,29 @@ Sign-off times them.
 Exceptions
 ^^^^^^^^^^
 
-=====================================  ============  ==========================================
-exception                              modes         reason
-=====================================  ============  ==========================================
-``set_case_analysis`` on               both          the mode's test setting (table above)
-``scan_mode`` and ``scan_en``
-``create_generated_clock cfg_clk``     both          the divider's output, defined after it
-``set_max_delay -ignore_clock_latency  both          asynchronous reset, bounded to one
--from rst_n``                                        ``clk`` period
-``set_max_delay -ignore_clock_latency  both          asynchronous reset, bounded to one
--from axi_aresetn``                                  ``cfg_clk`` period
-``set_false_path -hold -from rst_n``,  both          the release is retimed by a two-flop
-``-from axi_aresetn``                                synchronizer in ``func``, and held
-                                                     steady by the tester in ``shift``
-=====================================  ============  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_case_analysis`` on ``scan_mode`` and ``scan_en``
+     - both
+     - the mode's test setting (table above)
+   * - ``create_generated_clock cfg_clk``
+     - both
+     - the divider's output, defined after it
+   * - ``set_max_delay -ignore_clock_latency -from rst_n``
+     - both
+     - asynchronous reset, bounded to one ``clk`` period
+   * - ``set_max_delay -ignore_clock_latency -from axi_aresetn``
+     - both
+     - asynchronous reset, bounded to one ``cfg_clk`` period
+   * - ``set_false_path -hold -from rst_n``, ``-from axi_aresetn``
+     - both
+     - the release is retimed by a two-flop synchronizer in ``func``, and held
+       steady by the tester in ``shift``
 
 In ``func`` each reset reaches only the set and clear pins of its
 synchronizer. OpenSTA does not follow the set arc on to the synchronizer's
@@ -538,19 +547,26 @@ bar matches no cell, and it only narrows what the platform allows. Run it from
 the project's root with ``tclsh flow/tech/make_tech.tcl build/tech``, which the
 Makefile does on its own.
 
-==============================  ==================================================
-bar                             reason
-==============================  ==================================================
-``*x1p*``, ``*xp*``,            the platform's own bars, kept as they are
-``SDF*``, ``ICG*``
-``DFFHQx4``                     no scan twin, since no scan flop has a true output
-``DFFASRHQNx1``                 asynchronous set and reset, which no scan flop has
-``DFFL*``                       negative-edge flops
-``DHLx*``, ``DLLx2``, ``DLLx3`` latches (``DLLx1`` in LVT stays for scan lockups)
-``*_SRAM``                      SRAM threshold
-``DFF*``, ``DLL*`` in RVT       flops and lockup latches are LVT
-and SLVT
-==============================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bar
+     - reason
+   * - ``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*``
+     - the platform's own bars, kept as they are
+   * - ``DFFHQx4``
+     - no scan twin, since no scan flop has a true output
+   * - ``DFFASRHQNx1``
+     - asynchronous set and reset, which no scan flop has
+   * - ``DFFL*``
+     - negative-edge flops
+   * - ``DHLx*``, ``DLLx2``, ``DLLx3``
+     - latches (``DLLx1`` in LVT stays for scan lockups)
+   * - ``*_SRAM``
+     - SRAM threshold
+   * - ``DFF*``, ``DLL*`` in RVT and SLVT
+     - flops and lockup latches are LVT
 
 Our own scripts and RTL place the scan flops, the clock gates and the reset
 synchronizers' flops on purpose. The flow's tools never choose them, and never
