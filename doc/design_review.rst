@@ -163,7 +163,8 @@ was changed for every finding below.
      - With valid flags behind the gates that their own OR enables, the last flag
        of a pass is never cleared, and every gate stays open after the first pass.
      - medium
-     - The valid flags run on the ungated clock.
+     - The valid flags sit behind a gate whose enable also covers every flag
+       that they hold, so each falls once the last step has passed.
      - power activity of the workload run (gates idle between passes)
    * - S4
      - Table writes were refused while the detector is busy. Under steady traffic

@@ -250,6 +250,9 @@ through the W columns. Their branch metrics are all equal, so after four of
 them every state metric is equal and the next pass needs no reset. Flush steps
 produce no LLR.
 
+Within a pass, its flush steps included, steps enter the branch-metric unit in
+consecutive cycles, and idle cycles come only between passes.
+
 Passes run back to back. When a pass is queued, its first read is presented in
 cycle :math:`4100 + W` of the pass before, so that its bit 0 enters the
 branch-metric unit in the cycle after the last flush step, and the
@@ -373,8 +376,11 @@ update column, the branch-metric unit and the collect unit while no valid step
 is in them, and each group of configuration registers between writes. A gate's
 enable is the OR of the valid flags of the steps that its registers capture, so
 every register that captures a valid step is clocked exactly as without
-gating. Flush steps count as valid here. The valid flags themselves run on the
-ungated clock, so that each falls again once the last step has passed. Branches that need no gating still get one gate at the same tree level,
+gating. Flush steps count as valid here. The valid flags and the lines that carry each
+step's a priori LLR and tag sit behind one gate, enabled by the entering step's
+valid, every valid flag that the lines hold, and the reset. While that gate is
+off no step enters and every flag is 0, so holding equals shifting, and each
+flag falls again once the last step has passed. Branches that need no gating still get one gate at the same tree level,
 enabled by a flop that is set once the reset is released, so that the tree
 builder balances like against like and the timer sees a real enable. That flop
 sits on the ungated clock, since it cannot be clocked through the gate that it

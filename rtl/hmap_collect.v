@@ -11,15 +11,16 @@ module hmap_collect (
     wire [13:0]      one_cost;
     wire [13:0]      difference;
     wire [14:0]      extrinsic;
-    wire             above_range;
-    wire             below_range;
+    wire             above_range;   // 128 or more
+    wire             below_range;   // -128 or less
     reg  [7:0]       llr_stage;
 
     assign tree[447:0] = survivors;
 
     // MAX-STAR TREES
-    // Entry 2i+x of a level is value i for bit value x, so both trees share
-    // one index rule. Each level is one stage.
+    // Entry 2i + x of a level holds value i of bit value x, so node 2i + x
+    // merges entries 4i + x and 4i + 2 + x of the level below. Each level is
+    // one pipeline stage.
     genvar level;
     genvar node;
     generate
@@ -58,7 +59,7 @@ module hmap_collect (
         if (above_range)
             llr_stage <= 8'd127;
         else if (below_range)
-            llr_stage <= 8'h81;
+            llr_stage <= 8'h81;   // -127
         else
             llr_stage <= extrinsic[7:0];
     end

@@ -41,9 +41,10 @@ module hmap_detector #(
     wire [447:0]              survivors;
 
     // STEP DELAY LINES
-    // The lines hold only while no step enters and every valid flag is 0. A
-    // shift would then leave the flags at 0, so holding changes nothing that a
-    // flag marks as valid.
+    // The enable covers every flag that the lines hold, not only those they
+    // capture, so the last flag of a pass is shifted out and every gate closes
+    // after it. The lines hold only while no step enters and every flag is 0,
+    // when a shift would change nothing that a flag marks as valid.
     assign line_enable = step_valid | (|valid_line) | llr_valid_stage | ~core_reset_n;
 
     hmap_clock_gate u_line_gate (

@@ -28,8 +28,8 @@ module hmap_update_array #(
             );
 
             // BRANCH-METRIC DELAY
-            // Column j works on a bit j steps behind column 0 and so needs the
-            // branch metrics j cycles later.
+            // Column j adds the branch metrics that column 0 added j cycles
+            // earlier, so every later column registers the bus once more.
             if (j > 0) begin : delay
                 reg [287:0] metrics;
 
