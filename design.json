@@ -23,25 +23,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.1765, "target_ns": 1.1765}
+    {
+      "port": "clk",
+      "period_ns": 1.1765,
+      "target_ns": 1.1765
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_aresetn", "active": "low", "sync": false}
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "hornachos_map_tb",
-    "files": ["tb/hornachos_map_tb.sv"],
+    "files": [
+      "tb/hornachos_map_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=phase",
+      "+test=drain_stall",
+      "+test=extremes",
+      "+test=errors"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/hmap_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_max_pass_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Pipelined parallel architecture for high throughput MAP detectors, sections 2, 3.3 and 5"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Pipelined parallel architecture for high throughput MAP detectors, sections 2, 3.3 and 5"
+    ]
+  }
 }
