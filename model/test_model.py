@@ -294,7 +294,8 @@ def committed_files():
     with tempfile.TemporaryDirectory() as directory:
         generate_cases.generate(directory)
         names = sorted(path.name for path in Path(directory).iterdir())
-        assert len(names) == 2 + 6 * 3 + 6 * 3 * 5 + 1, len(names)
+        codewords = generate_cases.CODEWORDS
+        assert len(names) == 2 + codewords * 3 + codewords * 3 * 5 + 1, len(names)
         for name in names:
             committed = CASES / name
             assert committed.exists(), f"{name} missing from tests/cases"

@@ -5,7 +5,7 @@ module hornachos_map_tb;
     // SIZES AND ADDRESSES
     localparam int WORDS = 512;
     localparam int BEATS = 1024;
-    localparam int CODEWORDS = 6;
+    localparam int CODEWORDS = 7;
     localparam int MOST_PASSES = 3;
     localparam int MOST_INSTANCES = 32;
 
@@ -1608,12 +1608,15 @@ module hornachos_map_tb;
         strict_streams = 1;
         write_register(CONTROL_ADDRESS, 32'd3);
         void'(send_codeword(4, 3));
+        void'(send_codeword(6, 3));
         void'(send_codeword(4, 3));
-        wait_until_done(45000, "codeword 4's streams");
-        if (best_chain_length != 6)
-            fail($sformatf("only %0d of the 6 passes ran back to back", best_chain_length));
+        wait_until_done(65000, "the streams of codewords 4 and 6");
+        // The third codeword waits for a drained LLR slot, so only the first
+        // two codewords' six passes are sure to run back to back.
+        if (best_chain_length < 6)
+            fail($sformatf("only %0d of the first 6 passes ran back to back", best_chain_length));
         check_error_register("extremes, no error");
-        check_pass_registers(6, 2, "extremes");
+        check_pass_registers(9, 3, "extremes");
     endtask
 
     // RUN: ERRORS
@@ -1845,7 +1848,7 @@ module hornachos_map_tb;
             "cfg_reset": limit = 50000;
             "phase": limit = 5000;
             "drain_stall": limit = 50000;
-            "extremes": limit = 50000;
+            "extremes": limit = 75000;
             "errors": limit = 60000;
             default: begin
                 fail($sformatf("unknown run +test=%s", test_name));
