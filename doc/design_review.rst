@@ -55,7 +55,9 @@ the testbench run (``+test=NAME``), own check or flow run that covers the fix.
      - high
      - The divider flop, the ``clk_phase`` register and the reset synchronizers
        stay out of the swap and the chains.
-     - the floorplan and scan check in CI (excluded cells in no chain)
+     - the floorplan and scan check in CI (excluded cells in no chain); the scan
+       shift simulation, which also checks that ``cfg_clk`` runs at half the shift
+       clock
    * - R5
      - A pass counted as 4,096 + (W + 4) + latency is 4,145 cycles at W = 8, over
        the 4,144 behind 3.4 Gb/s, and the plan answered by leaving turn-around out.
