@@ -1,0 +1,254 @@
+Hornachos-MAP verification notes
+================================
+
+The RTL is checked against a bit-exact reference model of the Hornachos-MAP
+specification by a self-checking testbench that was written from the
+specification and the interface specification, not from the RTL. The sign-off
+command runs the testbench on the RTL, on the synthesized and the final
+netlists, and with mutants. Our own scripts cover what it does not: the model's
+self-check, a four-state simulation after reset, the scan shift, and the
+floorplan and scan targets of the placed design.
+
+Reference model
+---------------
+
+``model/hmap_model.py`` implements the branch metrics, the extend unit, the
+update array and the collect trees with 14-bit wrapping metrics, and a
+transaction-level model of the slots and queues. ``model/generate_cases.py``
+writes the testbench's inputs and expected outputs into ``tests/cases/``
+(about 30 s), for every W from 6 to 10:
+
+=========  ===============================================================
+codeword   contents
+=========  ===============================================================
+0 to 3     random data at noise deviations of 12 to 24 sample units, with
+           a priori LLRs for passes 1 and 2, default table
+4          extreme samples and a priori LLRs (-128, 127 and runs of each)
+5          moderate data with a custom table whose large offsets drive
+           branch metrics into the 511 clip
+6          a weak signal against the nominal targets, so that most LLRs stay
+           below saturation and every step of the correction table matters
+=========  ===============================================================
+
+``python3 model/test_model.py`` checks the correction table against its
+formula, a hand-worked case, an independent step-by-step reference, the
+metric spread against the 14-bit bound, the independence of back-to-back
+passes, the stream order of the workload, and that the committed cases equal
+a fresh generation.
+
+Testbench
+---------
+
+The testbench (``tb/hornachos_map_tb.sv``) drives all ports, runs its AXI4-Lite
+master on its own 425 MHz clock in the phase of ``clk_phase``, and compares
+every extrinsic LLR with the model. Each run has a watchdog and ends with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it checks
+   * - ``+test=workload``
+     - codewords 0 to 3 with two passes over both LLR slots, eight passes back
+       to back, every LLR bit-exact with slot, last and final; the stream order;
+       ``PASS_CYCLES`` = 4,100 + W and ``LATENCY`` = 22 + 2W exactly; the
+       start-to-start period measured at the extrinsic port; the figures
+       ``pass_cycles``, ``latency_cycles`` and ``window_columns``
+   * - ``+test=backpressure``
+     - random valid gaps on the equalizer and a priori sources, random ready on
+       the extrinsic sink and random AXI response delays (two seeds); the
+       protocol's hold rules
+   * - ``+test=registers``
+     - defaults, strobes, SLVERR cases, a read and a write of one register on
+       the same edge, a table write during a pass, a ``CONTROL`` write during a
+       pass, codeword 5 on the custom table bit-exact
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-fill (finding R12) and mid-stream: no handshake
+       while it is asserted, AXI working throughout, registers kept, counters
+       cleared, the beat offered right after the release taken as beat 1 of a
+       new codeword, later traffic bit-exact
+   * - ``+test=cfg_reset``
+     - ``axi_aresetn`` alone while a stream is sent: no AXI handshake while it
+       is asserted, a write without data dropped without a response, streams
+       running on, registers at their defaults, an access right after the
+       release
+   * - ``+test=phase``
+     - ``axi_aresetn`` released on each ``clk`` phase, then AXI traffic
+       (finding R1)
+   * - ``+test=drain_stall``
+     - ``ldpc_ext_ready`` low for 5,672 cycles through two final streams while
+       full contexts wait: ``STATUS``, no pass in a draining slot, data intact
+       (finding R6)
+   * - ``+test=extremes``
+     - codewords 4 and 6 with three passes each, bit-exact (finding R7)
+   * - ``+test=errors``
+     - misplaced and missing ``eq_last``, a priori for a slot that is not
+       waiting, early and missing ``ldpc_apr_last``, sticky bits and W1C
+
+
+Monitors run through every run: no handshake while either reset is asserted,
+``ldpc_apr_ready`` high outside reset, ``eq_ready`` steady within a codeword,
+no AXI response without a request, AXI outputs changing only on the master's
+clock edge, and the lowest free sample slot filled first.
+
+Not checked by the testbench: LATENCY and the end of a pass are visible only
+through the registers; the delay from the end of a pass to its stream's first
+beat is bounded by the specification (at most 8 cycles) but not fixed, so the
+period at the port is checked to within 7 cycles per pair of passes and to one
+cycle over a chain of eight; a ``CONTROL`` write on the same edge as a slot
+assignment; AXI address and data offered in reverse order; the scan ports.
+
+Four-state simulation
+---------------------
+
+``tests/fourstate/run.sh`` simulates the RTL in Icarus Verilog 13 with the
+kit's cell models. Both resets are asserted from time 0 with every input at 0,
+then released, and every control output (all outputs but ``ldpc_ext_data``
+and ``axi_rdata``) must be 0 or 1 in every cycle once its domain's reset has
+acted, for 400 cycles after the release. It was seen to fail on a copy of the
+RTL with the reset of ``axi_bvalid`` removed.
+
+Scan shift simulation
+---------------------
+
+We shift data through all eight chains of the placed or final gate-level
+netlist of ``hornachos_map`` in Icarus Verilog 13. The kit's cell models and
+the ``fakeram_256x64`` model are used, and the block is held in the ``shift``
+mode of the specification. The check runs in ``make signoff`` and not in CI:
+
+.. code-block:: sh
+
+   tests/scan/run.sh [DATABASE.odb | NETLIST.v [CHAIN_REPORT]]
+
+With no argument it reads ``6_final.odb`` of the ``base`` variant. A database
+is written out as a netlist under ``build/scan/`` without taps, fill and
+decaps. The chain report is the ``scan_chains.txt`` that the flow writes when
+it stitches the chains, and by default it is taken from the reports folder of
+the same variant. The script ends with ``SCAN SHIFT PASS`` or ``SCAN SHIFT
+FAIL`` and exits non-zero on any failure, a missing tool or file, or a time-out.
+
+The inputs are held as a tester holds them in shift:
+
+==========================  ====================================================
+input                       value
+==========================  ====================================================
+``scan_mode``, ``scan_en``  1
+``clk``                     10 ns period
+``clk_phase``               toggles 1 ns after every rising edge of ``clk``
+``rst_n``, ``axi_aresetn``  1 (released)
+``scan_in``                 the test pattern, changed at the falling ``clk`` edge
+all other inputs            0
+==========================  ====================================================
+
+Both resets are held released. With ``scan_mode`` set they pass straight
+through the synchronizer bypass and act without a clock edge, and the chain
+flops have only synchronous resets, which ``scan_en`` overrides. The test
+enable of every clock gate is ``scan_en``, so every gated clock runs.
+
+Chain trace
+^^^^^^^^^^^
+
+Before the simulation, an OpenROAD script reads the same netlist and follows
+each chain from ``scan_in[i]`` to ``scan_out[i]`` through buffers, hold cells
+and inverters. It fails when:
+
+- a net on a chain reaches no scan input or more than one,
+- a chain ends on another chain's output, or its flops are on more than one
+  clock or on a clock other than ``clk`` or ``cfg_clk``,
+- a scan flop is on no chain or on two, or a flop outside
+  ``hmap_clock_reset`` is not a scan flop,
+- the divider flop, the ``clk_phase`` register or one of the four reset
+  synchronizer flops is a scan flop or is missing (finding R4 of the design
+  review),
+- a configuration chain is longer than half of the shortest core chain,
+- the order of any chain differs from the chain report.
+
+The last item catches two flops swapped inside one chain, which the shift
+cannot see. The trace gives the simulation each chain's length, clock and
+inversion. ``SDFHx1`` has only ``QN``, so every flop inverts, and a chain of
+odd length delivers its input inverted. The stitching puts no inverter in a
+chain.
+
+Shift and checks
+^^^^^^^^^^^^^^^^
+
+Each chain receives 128 zeros, a single one (the marker), 128 zeros, and then
+runs of 1 to 96 equal bits with random lengths, for at least twice its length
+plus 320 shifts of its own clock. The testbench records ``scan_in`` at every shift
+edge and ``scan_out`` just before it. It then requires that:
+
+- the marker reaches ``scan_out[i]`` after exactly as many shifts as the trace
+  counted flops, with the traced inversion,
+- every bit that leaves the chain equals the bit that entered it that many
+  shifts earlier, inverted for an odd chain,
+- a configuration chain takes one bit per ``cfg_clk`` edge, so its marker
+  takes twice its length in ``clk`` cycles. On the ``clk`` edges between,
+  its ``scan_in`` carries random bits that must never appear at its output,
+  and its ``scan_out`` must not move,
+- ``cfg_clk``, probed at the output of ``u_clock_reset.u_cfg_clk_buffer``,
+  rises within 1 ns of every second ``clk`` edge with a period of exactly
+  20 ns and a high time of 10 ns, and equals ``clk_phase`` in every cycle.
+
+Runs of equal bits are used instead of fresh random bits on every shift,
+because switching every flop on every edge makes the simulation several times
+slower. The runtime copies of the cell models differ from the kit's in three
+ways:
+
+- copies for the L and SL flavours are made from the R models,
+- flop and latch outputs get a 20 ps delay, because the clock tree has no
+  delay in the simulation, and a flop behind a buffer or clock gate would
+  otherwise take its neighbour's new value on the same edge,
+- the gates that only form the conditions of the timing checks are removed,
+  because Icarus does not run those checks.
+
+Results
+^^^^^^^
+
+``3_place.odb`` of the ``base`` variant has 133,363 instances besides its taps,
+and 16,150 scan flops.
+The run took 4 min 35 s, with 4,766 ``clk`` cycles simulated, while the flow
+was running on the same machine:
+
+=====  =========  =====  ======  ========  ==========  ============  ======
+chain  clock      flops  length  inverted  clk cycles  bits checked  errors
+=====  =========  =====  ======  ========  ==========  ============  ======
+0      clk        2,218  2,218   no        2,218       2,540         0
+1      clk        2,219  2,219   yes       2,219       2,539         0
+2      clk        2,219  2,219   yes       2,219       2,539         0
+3      clk        2,219  2,219   yes       2,219       2,539         0
+4      clk        2,219  2,219   yes       2,219       2,539         0
+5      clk        2,219  2,219   yes       2,219       2,539         0
+6      clk        2,219  2,219   yes       2,219       2,539         0
+7      cfg_clk    618    618     no        1,236       1,761         0
+=====  =========  =====  ======  ========  ==========  ============  ======
+
+``cfg_clk`` rose 2,379 times in 4,766 ``clk`` cycles with no error. The
+reduced netlist that we developed on took 54 s.
+
+We saw the check fail on three faulty copies of the reduced netlist:
+
+=================================================  =====================================================
+fault                                              result
+=================================================  =====================================================
+``SI`` of the 101st flop of chain 3 left open      trace: chain ends after 100 flops, 670 flops on no
+                                                   chain; simulation: chain 3 marker never arrives
+two neighbouring flops of chain 2 swapped          trace: order differs from the chain report;
+                                                   simulation passes, as expected
+divider flop made a scan flop at the head of       trace: divider flop is a scan flop, chain 0 order
+chain 0                                            differs; simulation: ``cfg_clk`` stops (15 edges,
+                                                   961 errors), chain 7 marker never arrives
+=================================================  =====================================================
+
+Not checked
+^^^^^^^^^^^
+
+- The final netlist has not been run yet, because the ``base`` variant has
+  not been routed. ``3_place.odb`` has no clock tree and no hold buffers.
+- Capture cycles, ATPG patterns and fault coverage are outside this check.
+- The models have no delays, so the simulation says nothing about shift
+  timing. Hold and setup in shift belong to static timing in the ``shift``
+  mode.
+- The shift was not repeated with either reset asserted.
+- The runner's time-out of 15 minutes was never reached.
