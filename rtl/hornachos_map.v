@@ -1,6 +1,6 @@
 // Forward-only log-MAP detector slice for the E2PR4 read channel.
 module hornachos_map #(
-    parameter WINDOW_COLUMNS = 8
+    parameter WINDOW_COLUMNS = 6
 ) (
     input         clk,
     input         clk_phase,
