@@ -100,6 +100,39 @@ period at the port is checked to within 7 cycles per pair of passes and to one
 cycle over a chain of eight; a ``CONTROL`` write on the same edge as a slot
 assignment; AXI address and data offered in reverse order; the scan ports.
 
+Mutants
+-------
+
+``signoff run signoff/hornachos_map.toml --only mutants`` at W = 6 caught 26
+of 30 mutants over all modules and 19 of 20 in control logic, against bars of
+85% and 70%. The four survivors, as read from the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - survivor
+     - reading
+   * - ``~core_reset_n`` inverted in the detector's line gate enable
+     - No output can differ. During a reset the gate is enabled whenever a
+       held flag is set, so every set flag is still cleared, and a line whose
+       flags are all 0 has nothing to clear. Only power differs.
+   * - a priori SRAM write enable stuck at 1
+     - The SRAM then rewrites each word after the detector has read it. Every
+       word is written again by the decoder before the slot's next pass reads
+       it, so no LLR that the specification defines can differ.
+   * - ``u_packing.llr_position[3]`` inverted
+     - The counter then runs 8, 1, 10, 3, ... 7, 0, 9, ... and bit 3 is
+       inverted only on even counts. Words are written on odd counts, where the
+       address is right, and the byte lane uses bits 2 to 0. No output differs.
+   * - threshold 8 of the correction table in one max-star unit (column 1,
+       state 14, bit value 0) raised to 9
+     - A real fault. It changes one survivor by one unit when the difference is
+       exactly 9 in that one unit, and the change reaches an LLR only where
+       that path stays dominant and unsaturated. Codeword 6 was added for
+       unsaturated LLRs and caught the other threshold mutants, but not this
+       one. It stays listed as a weakness of the test data.
+
 Four-state simulation
 ---------------------
 
