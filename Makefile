@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= base
-WINDOW_COLUMNS ?= 8
+WINDOW_COLUMNS ?=
 NUM_CORES ?= 8
 CORNERS ?= slow fast
 
@@ -81,13 +81,49 @@ global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 
 # CI
-# CI places at the slow corner only and stops after global placement.
+# CI places at the slow corner only and stops after global placement. Its
+# checks need no timing-driven or routability-driven placement, which would
+# double the time of the step.
+CI_SETTINGS = VARIANT=ci CORNERS=slow ORFS_ARGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
+
 .PHONY: ci-flow
 ci-flow:
-	$(MAKE) global-place VARIANT=ci CORNERS=slow
-	$(MAKE) ci-check VARIANT=ci CORNERS=slow
+	$(MAKE) global-place $(CI_SETTINGS)
+	$(MAKE) ci-check $(CI_SETTINGS)
 	signoff run signoff/hornachos_map.toml --early $(WORK)/results/asap7/hornachos_map/ci/3_3_place_gp.odb
 
 .PHONY: ci-check
 ci-check:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check HMAP_CHECK_DB=3_3_place_gp.odb
+
+# PLACED TIMING AND COUNTS
+# This reports on the database as it stands and builds nothing.
+.PHONY: place-report
+place-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report \
+	  HMAP_REPORT_DB=3_place.odb HMAP_REPORT_SDC=3_place.sdc
+
+# SUPPLY SOURCES
+# The feed points of the drop analysis, from the bumps above the block.
+.PHONY: power-sources
+power-sources:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
+	  HMAP_SOURCE_DB=2_floorplan.odb
+
+# LAYOUT PICTURE
+IMAGE_STAGE ?= 3_place
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_LEF)/fakeram_256x64.lef
+
+$(REPORTS)/$(IMAGE_STAGE).png: $(RESULTS)/$(IMAGE_STAGE).odb flow/layout_image.py
+	$(ORFS) $(IMAGE_STAGE).odb.def
+	IMAGE_DEF=$(RESULTS)/$(IMAGE_STAGE).odb.def IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" \
+	  klayout -b -r flow/layout_image.py
+
+runs/layout.png: $(REPORTS)/$(IMAGE_STAGE).png
+	cp $< $@
+
+.PHONY: layout-image
+layout-image: $(REPORTS)/$(IMAGE_STAGE).png

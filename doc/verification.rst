@@ -129,9 +129,9 @@ of 30 mutants over all modules and 19 of 20 in control logic, against bars of
        state 14, bit value 0) raised to 9
      - A real fault. It changes one survivor by one unit when the difference is
        exactly 9 in that one unit, and the change reaches an LLR only where
-       that path stays dominant and unsaturated. Codeword 6 was added for
-       unsaturated LLRs and caught the other threshold mutants, but not this
-       one. It stays listed as a weakness of the test data.
+       that path stays dominant and unsaturated. Codeword 6 was added to
+       keep LLRs below saturation, and the mutant still survived it. It stays
+       listed as a weakness of the test data.
 
 Four-state simulation
 ---------------------

@@ -6,8 +6,9 @@ export HMAP_FLOW_DIR = $(PROJECT_DIR)/flow
 
 # DESIGN
 export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
-export WINDOW_COLUMNS = 8
-export VERILOG_TOP_PARAMS = WINDOW_COLUMNS $(WINDOW_COLUMNS)
+
+# The RTL's default W is built unless WINDOW_COLUMNS is given, as for a trial.
+export VERILOG_TOP_PARAMS = $(if $(WINDOW_COLUMNS),WINDOW_COLUMNS $(WINDOW_COLUMNS))
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -28,8 +29,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
-# Synthesis maps at the slow corner. The stock adder map and Yosys's own ABC
-# pass give adders that miss 850 MHz on this kit, so both are off.
+# Synthesis maps at the slow corner, for delay. The stock full-adder map and
+# Yosys's own ABC pass are left out, since both give slower adders on this kit.
 export CORNER         = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
@@ -38,23 +39,30 @@ export ABC_AREA       = 0
 # FLOORPLAN
 export HMAP_UTILIZATION  = 46
 export HMAP_ASPECT_RATIO = 1.5
-export HMAP_CORE_MARGIN  = 2.16
-export HMAP_CHANNEL      = 10.8
-export PRE_FLOORPLAN_TCL  = $(HMAP_FLOW_DIR)/outline.tcl
-export POST_FLOORPLAN_TCL = $(HMAP_FLOW_DIR)/scan_swap.tcl
+export PRE_FLOORPLAN_TCL = $(HMAP_FLOW_DIR)/outline.tcl
+
+export HMAP_CHANNEL        = 10.8
 export MACRO_PLACEMENT_TCL = $(HMAP_FLOW_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
 export TAPCELL_TCL = $(HMAP_FLOW_DIR)/taps.tcl
 export PDN_TCL     = $(HMAP_FLOW_DIR)/pdn.tcl
 
-# PLACEMENT
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HMAP_FLOW_DIR)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL = $(HMAP_FLOW_DIR)/pins.tcl
+# SCAN
 export HMAP_SCAN_CHAINS = 8
+export POST_FLOORPLAN_TCL = $(HMAP_FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HMAP_FLOW_DIR)/scan_stitch.tcl
+
+# PINS
+# Pins stand six tracks apart, so that a 64-bit bus leaves M4 tracks free
+# between its pins for the wires that turn at the edge.
+export PRE_IO_PLACEMENT_TCL = $(HMAP_FLOW_DIR)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 0.288
+
+# PLACEMENT
+export PLACE_DENSITY   = 0.50
+export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(HMAP_FLOW_DIR)/supplies.tcl
 export POST_RESIZE_TCL = $(HMAP_FLOW_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(HMAP_FLOW_DIR)/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HMAP_FLOW_DIR)/supplies.tcl
-export PLACE_DENSITY = 0.50
-export TNS_END_PERCENT = 100

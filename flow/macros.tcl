@@ -4,7 +4,7 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
-set site_width 0.054
+set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set channel $::env(HMAP_CHANNEL)
 
 # SRAMS BY BUFFER AND NUMBER
@@ -24,8 +24,8 @@ set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set pair_width [expr {2 * $sram_width + $channel}]
 
-proc snap_to_site {x origin} {
-  return [expr {$origin + ceil(($x - $origin) / 0.054 - 1e-6) * 0.054}]
+proc snap_to_site {x origin site_width} {
+  return [expr {$origin + ceil(($x - $origin) / $site_width - 1e-6) * $site_width}]
 }
 
 # ROWS
@@ -44,10 +44,10 @@ set layout [list \
 set channels {}
 foreach {y x names} $layout {
   foreach {mirrored plain} $names {
-    set x [snap_to_site $x $core_left]
+    set x [snap_to_site $x $core_left $site_width]
     place_macro -macro_name [[dict get $srams $mirrored] getName] -location [list $x $y] -orientation MY
     set channel_left [expr {$x + $sram_width}]
-    set x [snap_to_site [expr {$channel_left + $channel}] $core_left]
+    set x [snap_to_site [expr {$channel_left + $channel}] $core_left $site_width]
     place_macro -macro_name [[dict get $srams $plain] getName] -location [list $x $y] -orientation R0
     lappend channels [list $channel_left $y $x [expr {$y + $sram_height}]]
     set x [expr {$x + $sram_width}]

@@ -13,14 +13,28 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core height steps by 2.16 um, eight rows, so that both core edges lie on
-# the M4 track grid and SRAMs flush with either edge have their pins on track.
-# With a 2.16 um margin, a 3:2 die then keeps the core width on the site grid.
-set margin $::env(HMAP_CORE_MARGIN)
+# The core height steps by the least common multiple of two rows and the M4
+# track pitch, so that both core edges lie on the M4 track grid and SRAMs
+# flush with either edge have their pins on track. With a margin of one such
+# step, a 3:2 die then keeps the core width on the site grid.
+set db [ord::get_db]
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} break
+}
+set rail_pitch [expr {2 * [$site getHeight]}]
+set track_pitch [[[$db getTech] findLayer M4] getPitch]
+set a $rail_pitch
+set b $track_pitch
+while {$b} {
+  lassign [list $b [expr {$a % $b}]] a b
+}
+set step [ord::dbu_to_microns [expr {$rail_pitch / $a * $track_pitch}]]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set margin $step
 set aspect $::env(HMAP_ASPECT_RATIO)
 set target [expr {$::env(HMAP_UTILIZATION) / 100.0}]
-set step 2.16
-set site_width 0.054
+
 set best_steps 0
 set best_error 1.0
 for {set steps 10} {$steps < 400} {incr steps} {
