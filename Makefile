@@ -90,7 +90,28 @@ CI_SETTINGS = VARIANT=ci CORNERS=slow ORFS_ARGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABI
 ci-flow:
 	$(MAKE) global-place $(CI_SETTINGS)
 	$(MAKE) ci-check $(CI_SETTINGS)
-	signoff run signoff/hornachos_map.toml --early $(WORK)/results/asap7/hornachos_map/ci/3_3_place_gp.odb
+	$(MAKE) ci-floorplan $(CI_SETTINGS)
+	signoff run signoff/hornachos_map.toml --early $(WORK)/results/asap7/hornachos_map/ci/3_3_place_gp.odb \
+	  --out build/signoff/ci-early
+
+.PHONY: ci-floorplan
+ci-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan HMAP_CHECK_DB=3_3_place_gp.odb
+
+# CI runs its two halves side by side: the sources on a few threads and the
+# flow on eight.
+.PHONY: ci
+ci:
+	$(MAKE) -k -j2 --output-sync=recurse ci-sources ci-flow
+
+# The sources' half of CI: the model's own check, the four-state simulation,
+# and the sign-off command on the lock, the design, the testbench, its
+# mutants and the goals.
+.PHONY: ci-sources
+ci-sources:
+	python3 model/test_model.py
+	tests/fourstate/run.sh
+	signoff run signoff/hornachos_map.toml --only lock,design,bench,mutants,goals --out build/signoff/ci-sources
 
 .PHONY: ci-check
 ci-check:

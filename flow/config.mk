@@ -50,7 +50,6 @@ export PDN_TCL     = $(HMAP_FLOW_DIR)/pdn.tcl
 
 # SCAN
 export HMAP_SCAN_CHAINS = 8
-export POST_FLOORPLAN_TCL = $(HMAP_FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HMAP_FLOW_DIR)/scan_stitch.tcl
 
 # PINS

@@ -1,3 +1,8 @@
+# SCAN FLOPS
+# The swap comes before the area is measured, so that the outline counts the
+# larger scan flops and placement starts at the planned utilization.
+source $::env(HMAP_FLOW_DIR)/scan_swap.tcl
+
 # CELL AND SRAM AREA
 set block [ord::get_db_block]
 set cell_area 0.0

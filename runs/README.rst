@@ -1,0 +1,17 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Slack is
+at placement with ideal clocks, setup at the slow corner and hold at the fast
+corner, after the placement repair. Overflow is the global placer's routing
+estimate, as the share of routing tiles over capacity. Area is the design
+area with the SRAMs, and the utilization is over the core.
+
+========  =  =========  ========  ========  =========  =========  ==========  ===============  ==========================
+run       W  stage      WNS (ps)  TNS (ps)  hold (ps)  overflow   DRC         area             record
+========  =  =========  ========  ========  =========  =========  ==========  ===============  ==========================
+place-w8  8  placement  +53.5     0         +0.2       0.10%      not routed  30,006 um2, 48%  `place-w8 <place-w8.rst>`_
+place-w6  6  placement  +18.9     0         +0.4       0.13%      not routed  26,487 um2, 47%  `place-w6 <place-w6.rst>`_
+ci-flow   6  global     not       not       not        not        not routed  26,653 um2, 48%  `ci-flow <ci-flow.rst>`_
+             placement  repaired  repaired  repaired   estimated
+========  =  =========  ========  ========  =========  =========  ==========  ===============  ==========================
