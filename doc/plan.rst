@@ -257,7 +257,7 @@ Passes run back to back. When a pass is queued, its first read is presented in
 cycle :math:`4100 + W` of the pass before, so that its bit 0 enters the
 branch-metric unit in the cycle after the last flush step, and the
 start-to-start period of back-to-back passes is exactly :math:`4100 + W`
-cycles (4,108 at W = 8). Every step carries its
+cycles (4,106 at W = 6). Every step carries its
 pass tag (LLR slot, final pass, first and last bit) through the detector, so
 the pipeline never drains between passes. The pass ends with the write of its
 extrinsic word 511 in cycle :math:`4110 + 2W`.
@@ -265,7 +265,7 @@ extrinsic word 511 in cycle :math:`4110 + 2W`.
 A pass takes :math:`4100 + W` cycles of the detector and :math:`4111 + 2W`
 cycles from its first read to its last write. Both are within the limit of
 4,144 for every W from 6 to 10. Four slices then carry
-:math:`4 \times 850\,\text{MHz} \times 4096 / 4108 = 3.39` Gb/s at W = 8.
+:math:`4 \times 850\,\text{MHz} \times 4096 / 4106 = 3.39` Gb/s at W = 6.
 
 Contexts and slots
 ------------------
@@ -385,6 +385,246 @@ enabled by a flop that is set once the reset is released, so that the tree
 builder balances like against like and the timer sees a real enable. That flop
 sits on the ungated clock, since it cannot be clocked through the gate that it
 enables.
+
+Floorplan
+---------
+
+The block is a 3:2 rectangle with its SRAMs in two rows along the north and
+south core edges and the logic in the band between them. Data flows from the
+equalizer port on the west edge to the LDPC ports on the east edge.
+
+Outline
+^^^^^^^
+
+The outline is computed at the start of the floorplan step from the
+synthesized netlist, so it follows the RTL without a typed number.
+
+* The core height steps by 2.16 um (eight rows). That is the least common
+  multiple of the two-row rail pitch (0.54 um) and the M4 track pitch
+  (0.048 um), so an SRAM flush with either core edge has its pins on track.
+* The core is the die less one such step on every side. A 3:2 die then keeps
+  the core width on the 0.054 um site grid.
+* The step count is the one whose utilization, standard cells and SRAMs over
+  the core, comes nearest 46%.
+
+=============================  ==================  ==================
+item                           W = 6               W = 8
+=============================  ==================  ==================
+standard cells, synthesized    14,263 um2          17,524 um2
+SRAMs, 16 x 16.72 x 42 um      11,236 um2          11,236 um2
+die                            294.84 x 196.56 um  311.04 x 207.36 um
+core                           290.52 x 192.24 um  306.72 x 203.04 um
+utilization at the floorplan   45.7%               46.2%
+=============================  ==================  ==================
+
+The cell area is that of the synthesized netlist, before the scan flops
+replace the plain ones. The scan swap adds 0.073 um2 a flop (about
+1,180 um2 at W = 8), so global placement starts near 48%. One step of the
+outline moves the utilization by about one point at these sizes, so the
+outline lands within half a point of 46%.
+
+SRAM rows
+^^^^^^^^^
+
+Each row holds four pairs of SRAMs, two flush with the west core edge and two
+flush with the east edge. Within a pair the west SRAM is mirrored (MY) and the
+east one is not (R0), so both pin edges face a 10.8 um channel between them.
+Pairs stand back to back, so no row is left between two SRAMs.
+
+From west to east the pairs are:
+
+* north: ``u_sample_ram0``/``1`` and ``u_sample_ram2``/``3`` at the west
+  edge, ``u_apriori_ram0``/``1`` and ``u_apriori_ram2``/``3`` at the east edge;
+* south: ``u_sample_ram4``/``5`` and ``u_sample_ram6``/``7`` at the west
+  edge, ``u_extrinsic_ram0``/``1`` and ``u_extrinsic_ram2``/``3`` at the east
+  edge.
+
+=============================  ===================  ===================
+position                       W = 6                W = 8
+=============================  ===================  ===================
+west pairs, x                  2.16 to 90.70 um     2.16 to 90.70 um
+east pairs, x                  204.01 to 292.55 um  220.21 to 308.75 um
+south row, y                   2.16 to 44.16 um     2.16 to 44.16 um
+north row, y                   152.40 to 194.40 um  163.20 to 205.20 um
+band between the rows          108.2 um             119.0 um
+gap at the centre of each row  113.3 um             129.5 um
+=============================  ===================  ===================
+
+The gap at the centre of each row belongs to the band. The south gap takes
+the AXI pins and the configuration registers.
+
+Channels
+^^^^^^^^
+
+Every SRAM input needs about five hold buffers once the clock tree is built.
+A channel serves two SRAMs of 74 inputs each (``ce_in``, ``we_in``,
+``addr_in``, ``wd_in``), so it must take about 740 buffers, 54 um2 of the
+kit's hold buffer. The channel is 10.8 um wide, and the rows in it keep
+1.08 um from each SRAM, which leaves 363 um2 for cells.
+
+A soft placement blockage covers each channel, so global placement leaves the
+channels empty and the repair buffers are legalized into them later.
+
+Rows and taps
+^^^^^^^^^^^^^
+
+Rows keep 1.08 um from the sides of an SRAM and 0.54 um from its top and
+bottom. Each row has a tap every 50 um, staggered by 25 um between
+neighbouring rows, so no cell is more than 25 um from a tap in its own row,
+against the kit's rule of a tap within 30 um along each well. Every row cut
+short by an SRAM ends in a tap cell, which also covers the short rows in the
+channels. Sign-off's early tap check passed on the placed database at W = 8.
+
+Pins
+----
+
+Pins are grouped by interface and held to their edge by constraints on port
+name prefixes. Within a group the pins keep their order, bus bits from bit 0
+upwards, and the pin placer chooses the group's position within its span
+from the placed cells. Side pins lie on M4 and south pins on M5, six tracks
+(0.288 um) apart. Every span stays clear of the SRAM rows, so no port wire
+has to cross an SRAM.
+
+=====================================  =====  ================  ================  ================================
+ports                                  edge   span, W = 6 (um)  span, W = 8 (um)  reason
+=====================================  =====  ================  ================  ================================
+``clk``, ``clk_phase``, ``rst_n``      west   44.16 to 47.16    44.16 to 47.16    clock spine at the southwest corner
+``scan_en``, ``scan_mode``,            west   47.16 to 54.16    47.16 to 54.16    chains start at the west
+``scan_in``
+``eq_*``                               west   54.16 to 152.40   54.16 to 163.20   equalizer ingress and feed
+``ldpc_apr_*``                         east   98.28 to 152.40   103.68 to 163.20  upper half of the band
+``ldpc_ext_*``, ``scan_out``           east   44.16 to 98.28    44.16 to 103.68   lower half of the band
+``axi_*``                              south  90.70 to 204.01   90.70 to 220.21   gap at the centre of the south row
+=====================================  =====  ================  ================  ================================
+
+The spans are derived from the placed SRAMs, so they follow the outline. The
+clock pin stands 47 um above the die's south edge, the lowest point of the
+west edge that is not behind an SRAM.
+
+Power grid
+----------
+
+The grid has one supply pair, VDD and VSS. The M8 and M9 mesh alone carries
+current across the block, and the lower layers only bring it down to the
+cells and the SRAMs. M6 and M7 carry no power and are left to signals and the
+clock trunk.
+
+=====  ======================  ==========  ===========  ================================
+layer  shape                   width (um)  pitch (um)   connects to
+=====  ======================  ==========  ===========  ================================
+M1     rail on every row       0.018       0.54         M2
+M2     rail on every row       0.018       0.54         M5, through V2 to V4
+M5     vertical strap pair     0.12        5.4          M8, through V5 to V7; SRAM M4 rails
+M8     horizontal strap pair   1.6         8.0          M9
+M9     vertical strap pair     1.6         8.0          block pins
+=====  ======================  ==========  ===========  ================================
+
+In each pair the VDD and VSS straps are 2.4 um apart on M8 and M9 and
+0.072 um apart on M5. The M9 straps are the block's supply pins.
+
+* The vias from M5 to M8 stand at a cut pitch of 0.078 um and those from M8
+  to M9 at 0.114 um, because the default arrays break the deck's cut spacing
+  on V6 and V8.
+* The SRAMs' VDD and VSS rails run horizontally on M4 every 0.768 um. The M5
+  straps that cross an SRAM are joined to its rails by V4 arrays, about three
+  strap pairs per SRAM. Where a strap crosses the SRAM's side edge only part
+  of a rail lies under it, and no via is placed there.
+* The flow runs ``global_connect`` after every step that adds cells, since the
+  resizer leaves new cells without supply connections.
+
+IR sources
+^^^^^^^^^^
+
+The SoC feeds the block from bumps above it on a 40 um grid, VDD and VSS
+alternating along each row and column, with the first bump centre 20 um in
+from the die's southwest corner. We take each bump as a 16 um pad. A pad
+covers two or three M9 straps of each net, and the drop analysis feeds a net
+at the points of its own straps under its bumps, not along whole straps.
+
+``make power-sources`` lists those points for the sign-off configuration.
+At W = 6 they are 36 points under 18 VDD bumps and 51 under 17 VSS bumps.
+
+The static drop has not been analysed yet. It is measured by the sign-off
+drop check once the block is routed, with each SRAM taken at 3 mW.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge at y = 44.2 um, just above the south SRAM row,
+and a trunk carries it to the centre of the band, where a balanced tree
+starts. The tree is built in the clock-tree step, which follows placement,
+so the figures below are a budget and an estimate, not a measurement.
+
+Structure
+^^^^^^^^^
+
+* The trunk runs east along the south edge of the band and then north to the
+  band's centre at (155.5, 103.7) um, 213 um in all, on M6 and M7 with a
+  double-width, double-spaced rule. Its buffers are SLVT
+  (``BUFx16f_ASAP7_75t_SL``).
+* The divider and the reset synchronizers sit at the southwest corner and tap
+  the trunk before its first buffer, so ``cfg_clk`` starts early enough for
+  its own 420 ps insertion.
+* Below the trunk, every branch passes one clock gate at the same tree level.
+  Gated and free branches then have the same cells, and the tree builder
+  balances like against like.
+* The SRAMs' clock pins are left off the tree while it is built and are then
+  joined to the register tree, so that they are clocked with their flops and
+  not on a separate macro tree.
+
+Trunk budget
+^^^^^^^^^^^^
+
+=========================  =========
+part                       budget
+=========================  =========
+trunk, pin to tree root    80 ps
+clock gate                 30 ps
+tree below the gates       240 ps
+insertion delay            350 ps
+=========================  =========
+
+We estimated the trunk with OpenSTA at the slow corner (SS, 0.63 V, 100 C),
+with two ``BUFx16f_ASAP7_75t_SL`` stages 107 um apart, each loaded by its
+wire segment at the platform's M6 values for double width (0.63 kohm and
+21 fF a segment):
+
+* cell delay 26.8 and 26.3 ps, 53 ps for both stages;
+* wire delay about 8 ps a segment, 16 ps for both;
+* 69 ps in all, 72 ps with the 5% late derate, against 80 ps.
+
+The same trunk with three ``BUFx12_ASAP7_75t_SL`` stages at minimum width
+came to about 105 ps, so the wide rule is needed and not only its spacing.
+
+Size and the choice of W
+------------------------
+
+The update array sets the size. One window column holds 32 max-star units,
+each with two 14-bit additions, a 14-bit compare, a select, the correction
+look-up and a 14-bit subtraction, plus about 1,250 flops for the survivors,
+the sums between its two stages and its copy of the branch-metric bus. A
+column measured about 12,100 cells in the flow's synthesis, four times what
+the plan assumed, because the adders map to simple gates (the stock adder
+cells miss the clock at this size).
+
+=========================================  ===========  ===========
+figure                                     W = 8        W = 6
+=========================================  ===========  ===========
+synthesized cells                          135,855      111,615
+placed cells, without taps                 133,347      109,062
+scan flops                                 16,150       12,830
+worst setup slack at placement, slow       +53.5 ps     +18.9 ps
+=========================================  ===========  ===========
+
+The figures come from the runs ``place-w8`` and ``place-w6`` of the run
+table. The clock tree and the hold buffers are still to come: about five
+hold buffers for each of the 1,184 SRAM inputs, the scan hold buffers and the
+tree itself. We estimate about 119,000 placed instances after the clock tree
+at W = 6 and about 145,000 at W = 8. No W from 6 to 10 comes near the 50,000
+that the requirements name, and W = 6 comes nearest, so W is 6. The planned
+size of the block is therefore about 112,000 synthesized cells and about
+119,000 placed instances after the clock tree, and the latency limit at
+W = 6 is met exactly (34 cycles against 34).
 
 Timing constraints
 ------------------
