@@ -23,7 +23,9 @@ $(TECH_MK): flow/tech/make_tech.tcl
 
 # ORFS
 # DONT_USE_CELLS goes on the command line, because the platform overwrites it.
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs its steps one at a time: under a parent's job server its synthesis
+# steps race each other.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) \
   FLOW_VARIANT=$(VARIANT) \
