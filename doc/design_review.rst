@@ -91,7 +91,8 @@ the testbench run (``+test=NAME``), own check or flow run that covers the fix.
        corner, so two per stage come to about 1,338 ps against 1,176.5 ps.
      - medium
      - Four collect stages of one level each.
-     - placed timing at the slow corner in the trial placement run
+     - placed timing at the slow corner in the runs ``place-w8`` and
+       ``place-w6`` (the worst collect stage has positive slack)
    * - R9
      - With four collect stages and 7 cycles of word packing the latency is
        23 + 2W, and at W = 6 that is 35 against a limit of 34.
@@ -116,7 +117,7 @@ the testbench run (``+test=NAME``), own check or flow run that covers the fix.
      - medium
      - W is chosen from the placed count plus the measured growth through the
        clock tree, and the SRAM channels leave room for hold buffers.
-     - the trial placement runs recorded in the run table
+     - the runs ``place-w8`` and ``place-w6`` of the run table
    * - R12
      - The equalizer port had no codeword marker, so a core reset at beat 600
        offsets every later codeword by 601 beats, and an extrinsic stream cut at
