@@ -407,21 +407,21 @@ synthesized netlist, so it follows the RTL without a typed number.
 * The step count is the one whose utilization, standard cells and SRAMs over
   the core, comes nearest 46%.
 
-=============================  ==================  ==================
-item                           W = 6               W = 8
-=============================  ==================  ==================
-standard cells, synthesized    14,263 um2          17,524 um2
-SRAMs, 16 x 16.72 x 42 um      11,236 um2          11,236 um2
-die                            294.84 x 196.56 um  311.04 x 207.36 um
-core                           290.52 x 192.24 um  306.72 x 203.04 um
-utilization at the floorplan   45.7%               46.2%
-=============================  ==================  ==================
+=============================  ==================
+item                           W = 6
+=============================  ==================
+standard cells, with scan      15,198 um2
+SRAMs, 16 x 16.72 x 42 um      11,236 um2
+die                            298.08 x 198.72 um
+core                           293.76 x 194.40 um
+utilization at the floorplan   46.3%
+=============================  ==================
 
-The cell area is that of the synthesized netlist, before the scan flops
-replace the plain ones. The scan swap adds 0.073 um2 a flop (about
-1,180 um2 at W = 8), so global placement starts near 48%. One step of the
-outline moves the utilization by about one point at these sizes, so the
-outline lands within half a point of 46%.
+The scan flops replace the plain ones before the area is measured, since each
+adds 0.073 um2 (about 940 um2 at W = 6). One step of the outline moves the
+utilization by about one point at this size, so the outline lands within half
+a point of 46%. The figures are those of the CI run at the commit that
+introduced this order.
 
 SRAM rows
 ^^^^^^^^^
@@ -451,7 +451,10 @@ gap at the centre of each row  113.3 um             129.5 um
 =============================  ===================  ===================
 
 The gap at the centre of each row belongs to the band. The south gap takes
-the AXI pins and the configuration registers.
+the AXI pins and the configuration registers. The positions here and the pin
+spans below come from the runs ``place-w6`` and ``place-w8``, whose outlines
+did not yet count the scan flops. The outline has since grown to
+298.08 x 198.72 um at W = 6, and the positions follow it.
 
 Channels
 ^^^^^^^^
