@@ -14,4 +14,6 @@ place-w8  8  placement  +53.5     0         +0.2       0.10%      not routed  30
 place-w6  6  placement  +18.9     0         +0.4       0.13%      not routed  26,487 um2, 47%  `place-w6 <place-w6.rst>`_
 ci-flow   6  global     not       not       not        not        not routed  26,653 um2, 48%  `ci-flow <ci-flow.rst>`_
              placement  repaired  repaired  repaired   estimated
+ci-scan   6  global     not       not       not        not        not routed  26,655 um2, 47%  `ci-scan <ci-scan.rst>`_
+             placement  repaired  repaired  repaired   estimated
 ========  =  =========  ========  ========  =========  =========  ==========  ===============  ==========================
