@@ -24,7 +24,7 @@ work.
 | detector pass, start to start | at most 4,144 cycles | 4,106 cycles | testbench `+test=workload` |
 | latency, sample read to extrinsic write | at most 40 + 3(W − 8) = 34 | 34 cycles | testbench `+test=workload` |
 | placed instances | about 50,000 | 109,062 before the clock tree (W = 6, the nearest of 6 to 10) | `place-w6` |
-| starting utilization, 3:2 outline | 46% | 3:2 die, utilization in the run table | `ci-flow` |
+| starting utilization, 3:2 outline | 46% | 46.3% at the floorplan, 46.7% at global placement, die 298.08 x 198.72 um | `ci-scan` |
 | SLVT share of cells | at most 25% | 18.8% at placement | `place-w6` |
 | mutants caught | 85% and 70% | 26 of 30 and 19 of 20 | `signoff --only mutants` |
 | insertion delay, skew | 350 and 420 ps, 80 ps | not measured, no clock tree yet | |
@@ -40,7 +40,7 @@ planned size to about 119,000 placed instances.
 
     make ci
 
-This is what CI runs, in about 40 minutes on 15 cores. One half runs the
+This is what CI runs, in about 21 minutes on 15 cores (run `ci-scan`). One half runs the
 model's own check (`python3 model/test_model.py`), the four-state Icarus
 simulation (`tests/fourstate/run.sh`) and the sign-off command on the lock,
 the design, the testbench, its mutants and the goals. The other half runs the
