@@ -792,7 +792,10 @@ and writes ``build/tech/tech.mk``, which ``flow/config.mk`` includes, and
 ``build/tech/cells.tsv``, which lists every cell of the kit with its threshold,
 whether the flow may use it and why not. It copies no kit file. It stops with
 an error if a library is missing, if the corners list different cells, or if a
-bar matches no cell, and it only narrows what the platform allows. Run it from
+bar matches no cell, and it only narrows what the platform allows. It was seen
+to stop on a copy of the platform's settings with ``MAX_ROUTING_LAYER`` at M6
+(wider than the platform's), with a library removed, and with a bar that
+matched no cell. Run it from
 the project's root with ``tclsh flow/tech/make_tech.tcl build/tech``, which the
 Makefile does on its own.
 
@@ -866,6 +869,15 @@ The outline steps by eight rows, which moves utilization by about 1.2 points
 at this size, so a core sized from the right area lands within 0.6 points of
 the target. Taps and tie cells take the rest of the 1-point tolerance. An
 unstitched chain fails the scan check.
+
+The check was seen to fail on bad inputs: a database with one SRAM turned to
+MX (orientation, rows, channels, halo and row cover failed), with
+``eq_valid`` moved to the east edge (pin sides), with the chains not yet
+stitched (chains, configuration chain, coverage), with the platform's own
+``DONT_USE_CELLS`` only, with ``MAX_ROUTING_LAYER`` unset or at M8, with an
+``INVxp67`` swapped in, and with the database missing. It also failed the
+utilization item on the placed design while the outline was still sized
+before the scan swap (run ``ci-scan``).
 
 =====================================  =========================================
 ports                                  planned edge

@@ -34,7 +34,9 @@ codeword   contents
 formula, a hand-worked case, an independent step-by-step reference, the
 metric spread against the 14-bit bound, the independence of back-to-back
 passes, the stream order of the workload, and that the committed cases equal
-a fresh generation.
+a fresh generation. It was seen to fail with one step of the correction table
+changed (three checks failed), with one digit of a committed case changed, and
+with a case file removed.
 
 Testbench
 ---------
