@@ -7,13 +7,14 @@ corner, after the placement repair. Overflow is the global placer's routing
 estimate, as the share of routing tiles over capacity. Area is the design
 area with the SRAMs, and the utilization is over the core.
 
-========  =  =========  ========  ========  =========  =========  ==========  ===============  ==========================
-run       W  stage      WNS (ps)  TNS (ps)  hold (ps)  overflow   DRC         area             record
-========  =  =========  ========  ========  =========  =========  ==========  ===============  ==========================
-place-w8  8  placement  +53.5     0         +0.2       0.10%      not routed  30,006 um2, 48%  `place-w8 <place-w8.rst>`_
-place-w6  6  placement  +18.9     0         +0.4       0.13%      not routed  26,487 um2, 47%  `place-w6 <place-w6.rst>`_
-ci-flow   6  global     not       not       not        not        not routed  26,653 um2, 48%  `ci-flow <ci-flow.rst>`_
-             placement  repaired  repaired  repaired   estimated
-ci-scan   6  global     not       not       not        not        not routed  26,655 um2, 47%  `ci-scan <ci-scan.rst>`_
-             placement  repaired  repaired  repaired   estimated
-========  =  =========  ========  ========  =========  =========  ==========  ===============  ==========================
+=============  =  =========  ========  ========  =========  =========  ==========  ===============  ====================================
+run            W  stage      WNS (ps)  TNS (ps)  hold (ps)  overflow   DRC         area             record
+=============  =  =========  ========  ========  =========  =========  ==========  ===============  ====================================
+place-w8       8  placement  +53.5     0         +0.2       0.10%      not routed  30,006 um2, 48%  `place-w8 <place-w8.rst>`_
+place-w6       6  placement  +18.9     0         +0.4       0.13%      not routed  26,487 um2, 47%  `place-w6 <place-w6.rst>`_
+ci-flow        6  global     not       not       not        not        not routed  26,653 um2, 48%  `ci-flow <ci-flow.rst>`_
+                  placement  repaired  repaired  repaired   estimated
+ci-scan        6  global     not       not       not        not        not routed  26,655 um2, 47%  `ci-scan <ci-scan.rst>`_
+                  placement  repaired  repaired  repaired   estimated
+place-w6-pins  6  placement  +100.7    0         +0.2       0.07%      not routed  26,479 um2, 46%  `place-w6-pins <place-w6-pins.rst>`_
+=============  =  =========  ========  ========  =========  =========  ==========  ===============  ====================================
