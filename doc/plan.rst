@@ -397,7 +397,8 @@ Outline
 ^^^^^^^
 
 The outline is computed at the start of the floorplan step from the
-synthesized netlist, so it follows the RTL without a typed number.
+synthesized netlist, so it follows the RTL without a typed number. The scan
+swap comes first, so the area counts the scan flops.
 
 * The core height steps by 2.16 um (eight rows). That is the least common
   multiple of the two-row rail pitch (0.54 um) and the M4 track pitch
@@ -405,23 +406,18 @@ synthesized netlist, so it follows the RTL without a typed number.
 * The core is the die less one such step on every side. A 3:2 die then keeps
   the core width on the 0.054 um site grid.
 * The step count is the one whose utilization, standard cells and SRAMs over
-  the core, comes nearest 46%.
+  the core, comes nearest 46%. One step moves the utilization by about one
+  point at this size, so the outline lands within half a point of 46%.
 
-=============================  ==================
-item                           W = 6
-=============================  ==================
-standard cells, with scan      15,198 um2
-SRAMs, 16 x 16.72 x 42 um      11,236 um2
-die                            298.08 x 198.72 um
-core                           293.76 x 194.40 um
-utilization at the floorplan   46.3%
-=============================  ==================
-
-The scan flops replace the plain ones before the area is measured, since each
-adds 0.073 um2 (about 940 um2 at W = 6). One step of the outline moves the
-utilization by about one point at this size, so the outline lands within half
-a point of 46%. The figures are those of the CI run at the commit that
-introduced this order.
+=====================================  ==================
+item                                   W = 6
+=====================================  ==================
+standard cells, with the scan flops    15,198 um2
+SRAMs, 16 x 16.72 x 42 um              11,236 um2
+die                                    298.08 x 198.72 um
+core                                   293.76 x 194.40 um
+utilization at the floorplan           46.3%
+=====================================  ==================
 
 SRAM rows
 ^^^^^^^^^
@@ -439,22 +435,19 @@ From west to east the pairs are:
   edge, ``u_extrinsic_ram0``/``1`` and ``u_extrinsic_ram2``/``3`` at the east
   edge.
 
-=============================  ===================  ===================
-position                       W = 6                W = 8
-=============================  ===================  ===================
-west pairs, x                  2.16 to 90.70 um     2.16 to 90.70 um
-east pairs, x                  204.01 to 292.55 um  220.21 to 308.75 um
-south row, y                   2.16 to 44.16 um     2.16 to 44.16 um
-north row, y                   152.40 to 194.40 um  163.20 to 205.20 um
-band between the rows          108.2 um             119.0 um
-gap at the centre of each row  113.3 um             129.5 um
-=============================  ===================  ===================
+=============================  ===================
+position                       W = 6
+=============================  ===================
+west pairs, x                  2.16 to 90.70 um
+east pairs, x                  207.25 to 295.79 um
+south row, y                   2.16 to 44.16 um
+north row, y                   154.56 to 196.56 um
+band between the rows          110.4 um
+gap at the centre of each row  116.6 um
+=============================  ===================
 
 The gap at the centre of each row belongs to the band. The south gap takes
-the AXI pins and the configuration registers. The positions here and the pin
-spans below come from the runs ``place-w6`` and ``place-w8``, whose outlines
-did not yet count the scan flops. The outline has since grown to
-298.08 x 198.72 um at W = 6, and the positions follow it.
+the AXI pins and the configuration registers.
 
 Channels
 ^^^^^^^^
@@ -476,7 +469,8 @@ bottom. Each row has a tap every 50 um, staggered by 25 um between
 neighbouring rows, so no cell is more than 25 um from a tap in its own row,
 against the kit's rule of a tap within 30 um along each well. Every row cut
 short by an SRAM ends in a tap cell, which also covers the short rows in the
-channels. Sign-off's early tap check passed on the placed database at W = 8.
+channels. Sign-off's early tap check passed on the placed databases at
+W = 6 and W = 8.
 
 Pins
 ----
@@ -488,21 +482,21 @@ from the placed cells. Side pins lie on M4 and south pins on M5, six tracks
 (0.288 um) apart. Every span stays clear of the SRAM rows, so no port wire
 has to cross an SRAM.
 
-=====================================  =====  ================  ================  ================================
-ports                                  edge   span, W = 6 (um)  span, W = 8 (um)  reason
-=====================================  =====  ================  ================  ================================
-``clk``, ``clk_phase``, ``rst_n``      west   44.16 to 47.16    44.16 to 47.16    clock spine at the southwest corner
-``scan_en``, ``scan_mode``,            west   47.16 to 54.16    47.16 to 54.16    chains start at the west
-``scan_in``
-``eq_*``                               west   54.16 to 152.40   54.16 to 163.20   equalizer ingress and feed
-``ldpc_apr_*``                         east   98.28 to 152.40   103.68 to 163.20  upper half of the band
-``ldpc_ext_*``, ``scan_out``           east   44.16 to 98.28    44.16 to 103.68   lower half of the band
-``axi_*``                              south  90.70 to 204.01   90.70 to 220.21   gap at the centre of the south row
-=====================================  =====  ================  ================  ================================
+=======================================  =====  ===============  ===================================
+ports                                    edge   span (um)        reason
+=======================================  =====  ===============  ===================================
+``clk``, ``clk_phase``, ``rst_n``        west   44.16 to 47.16   clock spine at the southwest corner
+``scan_en``, ``scan_mode``, ``scan_in``  west   47.16 to 54.16   chains start at the west
+``eq_*``                                 west   54.16 to 154.56  equalizer ingress and feed
+``ldpc_apr_*``                           east   99.36 to 154.56  upper half of the band
+``ldpc_ext_*``, ``scan_out``             east   44.16 to 99.36   lower half of the band
+``axi_*``                                south  90.70 to 207.25  gap at the centre of the south row
+=======================================  =====  ===============  ===================================
 
 The spans are derived from the placed SRAMs, so they follow the outline. The
-clock pin stands 47 um above the die's south edge, the lowest point of the
-west edge that is not behind an SRAM.
+figures are those of W = 6. The clock pin stands 46.5 um above the die's
+south edge, near the lowest point of the west edge that is not behind an
+SRAM.
 
 Power grid
 ----------
@@ -553,7 +547,7 @@ drop check once the block is routed, with each SRAM taken at 3 mW.
 Clock tree
 ----------
 
-``clk`` enters on the west edge at y = 44.2 um, just above the south SRAM row,
+``clk`` enters on the west edge at y = 46.5 um, just above the south SRAM row,
 and a trunk carries it to the centre of the band, where a balanced tree
 starts. The tree is built in the clock-tree step, which follows placement,
 so the figures below are a budget and an estimate, not a measurement.
@@ -562,12 +556,13 @@ Structure
 ^^^^^^^^^
 
 * The trunk runs east along the south edge of the band and then north to the
-  band's centre at (155.5, 103.7) um, 213 um in all, on M6 and M7 with a
-  double-width, double-spaced rule. Its buffers are SLVT
+  band's centre at (149.0, 99.4) um, about 202 um in all at W = 6, on M6 and
+  M7 with a double-width, double-spaced rule. Its buffers are SLVT
   (``BUFx16f_ASAP7_75t_SL``).
-* The divider and the reset synchronizers sit at the southwest corner and tap
-  the trunk before its first buffer, so ``cfg_clk`` starts early enough for
-  its own 420 ps insertion.
+* The placer put the divider beside the clock pin and the reset
+  synchronizers 40 um east of it, at the south edge of the band. Both tap the
+  trunk before its first buffer, so ``cfg_clk`` starts early enough for its
+  own 420 ps insertion.
 * Below the trunk, every branch passes one clock gate at the same tree level.
   Gated and free branches then have the same cells, and the tree builder
   balances like against like.
@@ -590,7 +585,8 @@ insertion delay            350 ps
 We estimated the trunk with OpenSTA at the slow corner (SS, 0.63 V, 100 C),
 with two ``BUFx16f_ASAP7_75t_SL`` stages 107 um apart, each loaded by its
 wire segment at the platform's M6 values for double width (0.63 kohm and
-21 fF a segment):
+21 fF a segment). The two segments cover 214 um, a little more than the
+trunk needs:
 
 * cell delay 26.8 and 26.3 ps, 53 ps for both stages;
 * wire delay about 8 ps a segment, 16 ps for both;
@@ -602,32 +598,66 @@ came to about 105 ps, so the wide rule is needed and not only its spacing.
 Size and the choice of W
 ------------------------
 
-The update array sets the size. One window column holds 32 max-star units,
-each with two 14-bit additions, a 14-bit compare, a select, the correction
-look-up and a 14-bit subtraction, plus about 1,250 flops for the survivors,
-the sums between its two stages and its copy of the branch-metric bus. A
-column measured about 12,100 cells in the flow's synthesis, four times what
-the plan assumed, because the adders map to simple gates (the stock adder
-cells miss the clock at this size).
+The window width W is set from the placed instance count after the clock
+tree, which should come nearest 50,000 within the accepted range of 6 to 10.
+Placement adds cells that synthesis never makes, so we count at three points:
+the synthesized netlist, the placed database, and an estimate of what the
+clock-tree step adds.
 
-=========================================  ===========  ===========
-figure                                     W = 8        W = 6
-=========================================  ===========  ===========
-synthesized cells                          135,855      111,615
-placed cells, without taps                 133,347      109,062
-scan flops                                 16,150       12,830
-worst setup slack at placement, slow       +53.5 ps     +18.9 ps
-=========================================  ===========  ===========
+Counts
+^^^^^^
 
-The figures come from the runs ``place-w8`` and ``place-w6`` of the run
-table. The clock tree and the hold buffers are still to come: about five
-hold buffers for each of the 1,184 SRAM inputs, the scan hold buffers and the
-tree itself. We estimate about 119,000 placed instances after the clock tree
-at W = 6 and about 145,000 at W = 8. No W from 6 to 10 comes near the 50,000
-that the requirements name, and W = 6 comes nearest, so W is 6. The planned
-size of the block is therefore about 112,000 synthesized cells and about
-119,000 placed instances after the clock tree, and the latency limit at
-W = 6 is met exactly (34 cycles against 34).
+Both trial runs used the same RTL and flow settings, at the slow corner with
+scan flops and clock gates in. Placed cells are counted as sign-off counts
+them, without taps, fill and decap.
+
+==========================================  ===========  ===========
+item                                        W = 6        W = 8
+==========================================  ===========  ===========
+synthesized cells                           111,615      135,855
+standard cell area, synthesized             14,263 um2   17,524 um2
+die                                         294.84 x     311.04 x
+                                            196.56 um    207.36 um
+scan flops                                  12,830       16,150
+placed cells, after repair                  109,062      133,347
+SRAM-input hold buffers, estimated          5,920        5,920
+scan hold buffers, estimated                3,560        4,490
+clock tree buffers, estimated               690          850
+placed cells after the clock tree, est.     119,200      144,600
+==========================================  ===========  ===========
+
+The estimates are made as follows:
+
+* SRAM inputs: 16 SRAMs with 74 inputs each and about five hold buffers an
+  input, because the SRAM model wants 50 ps of hold at every corner.
+* Scan paths: one hold buffer for every 3.6 scan flops, since neighbouring
+  flops of a chain are joined with almost no wire.
+* Clock tree: one leaf buffer for every 20 sinks, and a few for the upper
+  levels and the trunk.
+
+The two trial runs sized the outline before the scan swap. Sized after it,
+with the pins spread, W = 6 placed 108,998 cells, within 0.1% of the trial.
+
+Placement removed the buffers that synthesis had put in (about 6,000 at
+W = 8) and added about 1,800 of its own, so the placed count is slightly
+below the synthesized one.
+
+Choice
+^^^^^^
+
+Each window column costs about 12,100 cells ((135,855 - 111,615) / 2), and
+the rest of the design about 39,000. No W from 6 to 10 comes near 50,000
+placed instances. W = 6 comes nearest, at about 119,000 after the clock
+tree, which is 2.4 times the target. Even with no update array the block
+would hold about 45,000 cells after the clock tree.
+
+W is therefore 6, the smallest width that the latency budget allows, and the
+latency limit at W = 6 is met exactly (34 cycles against 34). The size
+requirement cannot be met by the choice of W alone, so the planned size of
+the block is corrected to about 112,000 synthesized cells and about 119,000
+placed instances after the clock tree. Coming nearer 50,000 would need a
+cheaper update column or a smaller rest of the design, which is a change to
+the architecture and would go through its review.
 
 Timing constraints
 ------------------
