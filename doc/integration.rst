@@ -58,3 +58,15 @@ The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, with
 ``scan_en`` as the shift enable and ``scan_mode`` held high through the whole
 test. The configuration domain shifts on ``cfg_clk`` at half the shift clock
 and has its own chain.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, VDD and VSS in pairs 8 um apart.
+The static drop of the block is analysed with the SoC's bumps above it on a
+40 um grid, VDD and VSS alternating along each row and column, the first bump
+centre 20 um in from the die's southwest corner, and each bump taken as a
+16 um pad. Each SRAM is counted at 3 mW. A different bump grid needs the
+drop analysis again, and the block's share of the drop limit must be agreed
+with the SoC, since the drops of the levels add.
+

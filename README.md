@@ -19,13 +19,13 @@ work.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 850 MHz | +18.9 ps worst setup slack at placement, ideal clocks | `place-w6` |
-| hold, fast corner | no violation | +0.4 ps at placement, ideal clocks | `place-w6` |
+| core clock, slow corner with 5% OCV | 850 MHz | +100.7 ps worst setup slack at placement (`cfg_clk` +507.1 ps), ideal clocks | `place-w6-pins` |
+| hold, fast corner | no violation | +0.2 ps at placement, ideal clocks | `place-w6-pins` |
 | detector pass, start to start | at most 4,144 cycles | 4,106 cycles | testbench `+test=workload` |
 | latency, sample read to extrinsic write | at most 40 + 3(W − 8) = 34 | 34 cycles | testbench `+test=workload` |
-| placed instances | about 50,000 | 109,062 before the clock tree (W = 6, the nearest of 6 to 10) | `place-w6` |
+| placed instances | about 50,000 | 108,998 before the clock tree, about 119,000 estimated after it (W = 6, the nearest of 6 to 10) | `place-w6-pins` |
 | starting utilization, 3:2 outline | 46% | 46.3% at the floorplan, 46.7% at global placement, die 298.08 x 198.72 um | `ci-scan` |
-| SLVT share of cells | at most 25% | 18.8% at placement | `place-w6` |
+| SLVT share of cells | at most 25% | 18.9% at placement | `place-w6-pins` |
 | mutants caught | 85% and 70% | 26 of 30 and 19 of 20 | `signoff --only mutants` |
 | insertion delay, skew | 350 and 420 ps, 80 ps | not measured, no clock tree yet | |
 | static IR drop | at most 3% per rail | not measured, no routed database yet | |
@@ -85,7 +85,7 @@ block off.
 - Insertion delay and skew, static IR drop, the layer RC table and its
   correlation, and the stage margins, which need the clock-tree and routed
   databases. The placement margin of the specification (115 ps) is not met at
-  placement (+18.9 ps at W = 6).
+  placement (+100.7 ps at W = 6).
 - One mutant of the correction table survives the test data (see the
   verification notes).
 - The planned size: about 119,000 placed instances against the 50,000 that
