@@ -62,7 +62,7 @@ and has its own chain.
 Power
 -----
 
-The block's supply pins are its M9 straps, VDD and VSS in pairs 8 um apart.
+The block's supply pins are its M9 straps, VDD and VSS pairs on an 8 um pitch.
 The static drop of the block is analysed with the SoC's bumps above it on a
 40 um grid, VDD and VSS alternating along each row and column, the first bump
 centre 20 um in from the die's southwest corner, and each bump taken as a
