@@ -287,3 +287,170 @@ Not checked
   mode.
 - The shift was not repeated with either reset asserted.
 - The runner's time-out of 15 minutes was never reached.
+
+Measurements beyond sign-off
+----------------------------
+
+Four targets of the specification are not measured by ``signoff``: the SLVT
+share of the cells, the insertion delay and skew of each clock, the setup
+margin of each flow stage, and the correlation of our layer RC table with
+OpenRCX. Each has a script of its own in ``scripts/``. A script runs in one
+OpenROAD session, prints one ``PASS`` or ``FAIL`` line per item with its
+figure, ends with a verdict line and exits with 1 when any item fails. A
+missing input, an unreadable report or a crash is a failure.
+
+Running the scripts
+^^^^^^^^^^^^^^^^^^^
+
+The scripts take their inputs from the environment, so they can run under
+ORFS's ``run`` target, which exports the flow's own settings, or by hand::
+
+    export SLOW_LIB_FILES="$(make -s -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk \
+        print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')"
+    HMAP_DB=build/flow/results/asap7/hornachos_map/base/6_final.odb \
+    HMAP_SPEF=build/flow/results/asap7/hornachos_map/base/6_final.spef \
+        openroad -exit -threads 4 scripts/check_clock_tree.tcl
+
+=========================  =====================================================
+variable                   meaning
+=========================  =====================================================
+``SLOW_LIB_FILES``         the flow's slow-corner Liberty files, SRAM included
+``HMAP_DB``                the database to measure
+``HMAP_SPEF``              extracted parasitics of that database
+``HMAP_SDC``               constraints, ``constraints/func.sdc`` by default
+``LAYER_PARASITICS_FILE``  the flow's RC table, the platform's ``setRC.tcl`` if unset
+``HMAP_LAYER_RC``          the table that the correlation check judges, ``flow/layer_rc.tcl`` by default
+``RESULTS_DIR``            where the stage databases are found by their ORFS names
+=========================  =====================================================
+
+Every timing figure is taken at the slow corner alone, with the committed SDC,
+propagated clocks after the tree, on-chip-variation analysis with the SDC's
+derates, and recovery, removal and clock-gating checks enabled. Parasitics are
+loaded after the SDC, because the SDC sets the port loads.
+
+SLVT share
+^^^^^^^^^^
+
+``check_slvt_share.tcl`` counts the standard cells of ``HMAP_DB`` by threshold.
+A cell counts when its master is a row cell with a signal pin, which is the
+rule of signoff's ``placed_cells``. Taps, fill and decap are therefore left
+out and tie cells are in. The SLVT share must be at most 25%. The share of all
+row cells is printed as well but not judged, since fill comes in every
+threshold. A cell of no known threshold fails the run.
+
+Clock insertion and skew
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``check_clock_tree.tcl`` reads a clock-tree database with the placement
+estimate, or a routed one with ``HMAP_SPEF``. Every register clock pin is a
+sink, and that includes the 16 SRAM clock pins, because the tree drives them
+like any flop. The divider flop is left out, since it is the start of
+``cfg_clk`` and taps the trunk ahead of the core tree on purpose.
+
+For each sink we take the late arrival of the rising edge, measured from the
+``clk`` port. For ``cfg_clk`` this includes the path through the divider flop
+and its buffer. The insertion delay is the largest arrival over the clock's
+sinks, and the skew is the largest minus the smallest. Min, mean and max are
+printed.
+
+===========  ==============  =============
+clock        insertion       skew
+===========  ==============  =============
+``clk``      at most 350 ps  at most 80 ps
+``cfg_clk``  at most 420 ps  at most 80 ps
+===========  ==============  =============
+
+Note that ``report_clock_latency`` adds the source latency of a generated
+clock a second time, so we read the arrivals at the sinks.
+
+Stage margins
+^^^^^^^^^^^^^
+
+``check_stage_margins.tcl`` runs one timing session per stage database and
+compares its worst setup slack with the stage's margin. It then compares the
+sign-off slack with the global-route slack.
+
+============  ===========  =================================  ======
+stage         database     parasitics and clocks              margin
+============  ===========  =================================  ======
+placement     3_place.odb  placement estimate, ideal          115 ps
+clock tree    4_cts.odb    placement estimate, propagated     75 ps
+global route  5_1_grt.odb  global-route estimate, propagated  50 ps
+============  ===========  =================================  ======
+
+The sign-off slack must be no more than 50 ps below the global-route slack.
+It is the figure ``setup_slack_func_SS_ns`` of ``signoff``'s
+``report.json`` (``build/signoff/hornachos_map/report.json`` by default, or
+``HMAP_SIGNOFF_REPORT``), or a value in ps given in ``HMAP_SIGNOFF_SLACK``. A
+report from an early run, or one without that figure, fails. The stage
+databases default to ``RESULTS_DIR`` and can be named one by one in
+``HMAP_PLACE_DB``, ``HMAP_CTS_DB`` and ``HMAP_GRT_DB``. A stage whose database
+is missing fails.
+
+Layer RC table
+^^^^^^^^^^^^^^
+
+``flow/layer_rc.tcl`` holds per-layer R and C for the global-route estimate,
+one R and C for signal nets and one for clock nets in the placement estimate,
+and the cut resistances. It is written by ``fit_layer_rc.tcl`` from this block's
+routed database, whose name is on its first line, and the flow loads it in
+place of the platform's table through ``LAYER_PARASITICS_FILE``. No routed
+database of the block exists yet, so the table is not committed and the flow
+still uses the platform's table.
+
+The fit works as follows:
+
+- Each net's routed length on M2 to M7 is summed from its wire, and OpenRCX
+  extracts the database with the platform's ``rcx_patterns.rules``. Before the
+  extraction the platform's ``setRC.tcl`` sets the cut resistances, as in the
+  sign-off extraction.
+- A signal net counts for a layer when at least 70% of its routed wire lies
+  on it. A layer with fewer than 30 such nets takes every signal net instead,
+  weighted by its share of wire on that layer.
+- The capacitance is fitted against each net's global-route length per layer,
+  which the estimate gives when one layer has unit capacitance and the others
+  none. Six linear equations, one per layer, make the table's total over a
+  layer's nets equal the extracted total. We fit to the global-route lengths
+  because they are what the table multiplies, and on short nets they are far
+  longer than the routed wire. On M2 the global route is 1.6 times as long as
+  the routed wire.
+- The resistance is fitted the same way against the routed lengths, after the
+  known cut resistances are subtracted.
+- The placement values are the extracted totals over the total Steiner length
+  of signal and of clock nets. Cut resistances stay out of them, because a
+  via's share does not grow with length.
+- Clock nets stay out of the layer fit, because their non-default rule
+  doubles the spacing.
+
+``check_rc_correlation.tcl`` reads the routed database, its SPEF and the table
+and judges two things:
+
+- Per layer, M2 to M7, the mean net capacitance of the layer's nets from
+  ``estimate_parasitics -global_routing`` with the table must be within 5% of
+  the extracted mean. Nets count for a layer by the 70% rule above, and at
+  least 30 are needed. We read the specification's mean net-capacitance error
+  as the error of this mean. The mean of the nets' own relative errors is
+  printed beside it. It is dominated by the many nets under 2 um, which the
+  global route overestimates, and it is far above 5% for every table.
+- The 1,000 endpoints with the worst extracted setup slack are timed again
+  with the global-route estimate. Each must be within 50 ps of its extracted
+  slack.
+
+The check also fails when the SPEF leaves a driven net without parasitics or
+when the database holds no global routes. On the database that a table was
+fitted on, the layer means agree by construction. The check therefore guards
+against a table that was fitted elsewhere or has gone stale, and the endpoint
+slack is its real test.
+
+Status
+^^^^^^
+
+The scripts were run only on a trial database outside the project, to see
+each one pass and fail. None of them has been run on a clock-tree or routed
+database of the block, so no figure of them is a result yet. Each was seen to
+fail on a bad input: the SLVT check on a database with every RVT cell turned
+to SLVT, the clock check on a missing SPEF, the stage check on a missing stage
+database and on a sign-off slack 107 ps below the global-route slack, the fit
+on an unrouted database, and the correlation check on a SPEF with 43 nets
+removed and with the platform's table.
+
