@@ -17,4 +17,6 @@ ci-flow        6  global     not       not       not        not        not route
 ci-scan        6  global     not       not       not        not        not routed  26,655 um2, 47%  `ci-scan <ci-scan.rst>`_
                   placement  repaired  repaired  repaired   estimated
 place-w6-pins  6  placement  +100.7    0         +0.2       0.07%      not routed  26,479 um2, 46%  `place-w6-pins <place-w6-pins.rst>`_
+cts-trial      6  clock      not       not       not        not        not routed  26,479 um2, 46%  `cts-trial <cts-trial.rst>`_
+                  tree       repaired  repaired  repaired   estimated
 =============  =  =========  ========  ========  =========  =========  ==========  ===============  ====================================
