@@ -27,7 +27,7 @@ work.
 | starting utilization, 3:2 outline | 46% | 46.3% at the floorplan, 46.7% at global placement, die 298.08 x 198.72 um | `ci-scan` |
 | SLVT share of cells | at most 25% | 18.9% at placement | `place-w6-pins` |
 | mutants caught | 85% and 70% | 26 of 30 and 19 of 20 | `signoff --only mutants` |
-| insertion delay, skew | 350 and 420 ps, 80 ps | not measured, no clock tree yet | |
+| insertion delay, skew | 350 and 420 ps, 80 ps | stock tree only: clk 751 ps and 157 ps, cfg_clk 1,079 ps and 24 ps; the planned tree is not built yet | `cts-trial` |
 | static IR drop | at most 3% per rail | not measured, no routed database yet | |
 | RC correlation, stage margins | 5%, 50 ps; stage margins | not measured, no routed database yet | |
 
