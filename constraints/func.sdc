@@ -82,12 +82,20 @@ set_output_delay {*}$outside_cfg -max 1100 $axi_outputs
 set_output_delay {*}$outside_cfg -min 0 $axi_outputs
 
 # SCAN
+# Chains 0 to 6 hold clk registers. Chain 7 holds the configuration registers and shifts on cfg_clk,
+# so its ports count from cfg_clk with a budget of 0.4 of its period.
 set scan_budget [expr {0.4 * $clk_period}]
-set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+set scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+set scan_cfg_budget [expr {0.4 * 2 * $clk_period}]
+set_input_delay {*}$outside_cfg -max $scan_cfg_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$outside_cfg -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$outside_cfg -max $scan_cfg_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$outside_cfg -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
 # rst_n is asynchronous. In this mode it reaches only the set and clear pins of its synchronizer. The

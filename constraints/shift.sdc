@@ -49,8 +49,9 @@ set outside_cfg [at_mean_arrival cfg_clk]
 
 # CORE CLOCK PORTS
 set core_budget [expr {0.4 * $clk_period}]
-set core_inputs [get_ports {clk_phase eq_valid eq_data[*] eq_last ldpc_apr_valid ldpc_apr_data[*] ldpc_apr_slot ldpc_apr_last ldpc_ext_ready scan_en scan_mode scan_in[*]}]
-set core_outputs [get_ports {eq_ready ldpc_apr_ready ldpc_ext_valid ldpc_ext_data[*] ldpc_ext_slot ldpc_ext_last ldpc_ext_final scan_out[*]}]
+# Scan chain 7 holds the configuration registers and shifts on cfg_clk: its ports are below.
+set core_inputs [get_ports {clk_phase eq_valid eq_data[*] eq_last ldpc_apr_valid ldpc_apr_data[*] ldpc_apr_slot ldpc_apr_last ldpc_ext_ready scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {eq_ready ldpc_apr_ready ldpc_ext_valid ldpc_ext_data[*] ldpc_ext_slot ldpc_ext_last ldpc_ext_final scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$outside -max $core_budget $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max $core_budget $core_outputs
@@ -58,8 +59,8 @@ set_output_delay {*}$outside -min 0 $core_outputs
 
 # CONFIGURATION CLOCK PORTS
 set cfg_budget [expr {0.4 * 2 * $clk_period}]
-set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
-set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready scan_in[7]}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] scan_out[7]}]
 set_input_delay {*}$outside_cfg -max $cfg_budget $axi_inputs
 set_input_delay {*}$outside_cfg -min 0 $axi_inputs
 set_output_delay {*}$outside_cfg -max $cfg_budget $axi_outputs
