@@ -31,3 +31,36 @@ run shows whether they remain.
 
 Not checked here: the drop with fewer cuts, which the sign-off drop check
 measures on the full run.
+
+Drop on VDD
+-----------
+
+Run ``full-w6b`` dropped 3.05% on VDD (limit 3%) with seven rows of cuts,
+against 2.75% with twenty in ``full-w6``. We compared grid forms on the
+routed database of ``full-w6b``: the grid was taken out (``pdngen -ripup``)
+and built again with each form, and OpenROAD's power-grid analysis
+(``analyze_power_grid``) then ran with that run's power per instance, the
+layer resistances of the sign-off run and the M9 bump sources of the
+specification. Signal wires stayed in place, so these layouts were judged
+for drop only. Each form was also built alone on the floorplan and checked
+with the deck's upper-layer rules, as above.
+
+=================================================  ========  ==========================
+form                                               VDD drop  markers beyond the stock
+                                                             rules (grid only)
+=================================================  ========  ==========================
+as in ``full-w6b`` (M5 0.12 um, 7 rows, 1 column)  3.05%     none
+8 rows                                             3.03%     none
+M5 straps 0.216 um, 7 rows, 1 column               2.91%     none
+M5 straps 0.216 um, 7 rows, 2 columns              2.74%     none
+M5 straps 0.216 um, 7 rows, 3 columns              2.66%     7 ``V6.M7.AUX.2`` in the
+                                                             via cell (every stack)
+M5 straps 0.12 um at half the pitch (2.7 um)       2.64%     none
+=================================================  ========  ==========================
+
+The first row reproduces the sign-off figure of ``full-w6b``. More rows
+barely help: the M5 straps and the single column of cuts carry most of the
+drop. The grid now has 0.216 um M5 straps and stacks of seven rows and two
+columns (``flow/pdn.tcl``). It keeps M5's pitch and takes 0.5 um of each
+5.4 um for the pair of straps, against 0.62 um for straps at half the pitch.
+The next full run measures its drop with the new placement.
