@@ -61,7 +61,7 @@ $(STAMPS)/synth: $(RTL) $(SDC) $(TECH_MK) flow/config.mk FORCE
 $(STAMPS)/floorplan: $(STAMPS)/synth flow/parasitics.tcl flow/layer_rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(STAMPS)/place: $(STAMPS)/floorplan flow/pins.tcl flow/scan_stitch.tcl flow/supplies.tcl FORCE
+$(STAMPS)/place: $(STAMPS)/floorplan flow/pins.tcl flow/scan_stitch.tcl flow/supplies.tcl flow/place_fanout.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(STAMPS)/place-repair: $(STAMPS)/place flow/place_repair.tcl FORCE

@@ -66,9 +66,18 @@ export PLACE_PINS_ARGS = -min_distance 0.288
 export PLACE_DENSITY   = 0.50
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(HMAP_FLOW_DIR)/supplies.tcl
+export PRE_RESIZE_TCL = $(HMAP_FLOW_DIR)/place_fanout.tcl
 export POST_RESIZE_TCL = $(HMAP_FLOW_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(HMAP_FLOW_DIR)/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HMAP_FLOW_DIR)/supplies.tcl
+
+# REPAIR TO 80% OF EACH LIMIT
+# Every repair_design of the flow works to 80% of the slew and capacitance
+# limits. In run full-w6b the estimate before routing read M2 and M3 net
+# capacitance 20 to 24% below extraction, and 76 pins exceeded the 320 ps
+# slew limit at SS after routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # CLOCK TREE
 include $(HMAP_FLOW_DIR)/clock.mk
