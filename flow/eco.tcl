@@ -111,8 +111,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED NETS
-# The wires of every net with a new, resized or moved cell on it are
-# removed, so that detailed routing connects them afresh.
+# The nets of every new, resized or moved cell are counted for the record.
 set changed_nets [dict create]
 set new_cells 0
 set resized_cells 0
@@ -139,18 +138,27 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 981 "ECO: $new_cells new, $resized_cells resized and $moved_cells moved cells, [dict size $changed_nets] nets to route again"
+utl::info FLW 981 "ECO: $new_cells new, $resized_cells resized and $moved_cells moved cells on [dict size $changed_nets] nets"
 
+# The global router gives the changed and new nets new guides; every other
+# net keeps the guides of the main flow's global route.
 global_route -end_incremental
 
 # ROUTING
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# Every signal net is routed again from its guides. Routing only the changed
+# nets among the old wires failed three times on the routed database of run
+# full-w6b: with the old guides kept, with cells locked, and with the guides
+# of unchanged nets cleared, the router's first pass stood at 1,124,730
+# markers at 30% of the die each time (runs/eco-trials.rst).
+set routed_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr routed_nets
+  }
+}
+utl::info FLW 983 "ECO: wires of $routed_nets signal nets removed; every signal net is routed again"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
 if {![design_is_routed]} {
   error "the ECO left unrouted nets"
 }
