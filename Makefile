@@ -206,7 +206,8 @@ check-views:
 
 # SIGN-OFF
 # The sign-off configuration reads the base variant's files. Its verdict does
-# not stop the own checks, and the target fails at the end if either failed.
+# not stop the own checks and the hand-off views, which end the run, and the
+# target fails at the end if any of them failed.
 SIGNOFF_OUT := build/signoff/hornachos_map
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
@@ -217,7 +218,7 @@ signoff: final
 	$(if $(filter base,$(VARIANT)),,$(error signoff/hornachos_map.toml reads the base variant, so run make signoff without VARIANT))
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; signoff run signoff/hornachos_map.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; echo $$status > $(SIGNOFF_OUT).status
-	$(MAKE) --no-print-directory -k own-checks
+	$(MAKE) --no-print-directory -k own-checks views check-views
 	exit $$(cat $(SIGNOFF_OUT).status)
 
 # OWN CHECKS
