@@ -317,7 +317,8 @@ could take up any of them in that run.
        modes and state the ``clk_phase`` sequence for shift in the interface
        specification. The SDC is an input of synthesis, so this waits for the
        next run from synthesis.
-     - open
+     - fixed in both SDC files and in the interface specification's Test
+       section; ``full-w6c`` is the first run from synthesis with it
    * - C8
      - The trunk rule is wide only on M6 and M7, and clocks may route from M4,
        so the router may take the trunk or the spine on M4 or M5 at minimum

@@ -221,6 +221,41 @@ released                 the release; an access offered from the first cycle aft
                          usual (a read returns the default)
 =======================  ====================================================================
 
+Test
+----
+
+Scan is inserted by the flow: the RTL declares the scan ports, ties
+``scan_out`` low and leaves ``scan_in`` unread. In the netlist every register
+is a scan flop, and the registers form eight chains, from ``scan_in[i]`` to
+``scan_out[i]``:
+
+=========  ===========  ==============================================================
+chains     clock        registers
+=========  ===========  ==============================================================
+0 to 6     ``clk``      every ``clk`` register, stitched by location, lengths within one
+                        register of each other
+7          ``cfg_clk``  every configuration register, at most half as long as a
+                        ``clk`` chain
+=========  ===========  ==============================================================
+
+Run ``full-w6b`` had chain lengths of 1,744 or 1,745 on ``clk`` and 618 on
+``cfg_clk``; the lengths follow the synthesized netlist and are written by
+the flow for each run. The scan flops' only output is inverting, so the data
+at ``scan_out[i]`` is the inverse of the data shifted in whenever the chain
+holds an odd number of inversions; the test program takes the polarity of
+each chain from the netlist's chain list.
+
+In shift mode, ``scan_mode`` and ``scan_en`` are high and ``clk`` is the shift
+clock. ``clk_phase`` must toggle on every ``clk`` cycle, as in functional
+mode, since ``cfg_clk`` is rebuilt from it: chain 7 then shifts once every two
+``clk`` cycles, on the ``clk`` edges on which the SoC's divided clock rises,
+and its ports count from ``cfg_clk``. Chains 0 to 6 shift on every ``clk``
+edge. A test program that loads all eight chains at once therefore runs
+chains 0 to 6 for twice the length of chain 7 or more, which the lengths
+allow. ``scan_en`` also opens every clock gate. With ``scan_mode`` high, both
+reset synchronizers are bypassed, so the tester holds ``rst_n`` and
+``axi_aresetn`` high through a shift.
+
 Integration
 -----------
 

@@ -4,10 +4,11 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-# The ECO times the specification's SDC with the tree built, and the same
-# SRAM hold margin as the tree step.
-set ::clock_tree_built 1
-source $::env(HMAP_SDC)
+# The ECO times the routed database's SDC, which the flow wrote from the
+# specification's SDC once the tree was built, with the same SRAM hold margin
+# as the tree step. The specification's SDC is not read a second time: it
+# would replace input delays that have a reference pin, after which OpenSTA
+# can crash (it did, in a trial on run full-w6b's database).
 source $::env(HMAP_FLOW_DIR)/sram_hold_margin.tcl
 
 # PARASITICS
