@@ -530,7 +530,7 @@ layer  shape                   width (um)  pitch (um)   connects to
 =====  ======================  ==========  ===========  ================================
 M1     rail on every row       0.018       0.54         M2
 M2     rail on every row       0.018       0.54         M5, through V2 to V4
-M5     vertical strap pair     0.12        5.4          M8, through V5 to V7; SRAM M4 rails
+M5     vertical strap pair     0.216       5.4          M8, through V5 to V7; SRAM M4 rails
 M8     horizontal strap pair   1.6         8.0          M9
 M9     vertical strap pair     1.6         8.0          block pins
 =====  ======================  ==========  ===========  ================================
@@ -541,17 +541,23 @@ In each pair the VDD and VSS straps are 2.4 um apart on M8 and M9 and
 * The vias from M5 to M8 stand at a cut pitch of 0.078 um and those from M8
   to M9 at 0.114 um, because the default arrays break the deck's cut spacing
   on V6 and V8.
-* Each stack from M5 to M8 has seven rows of cuts (one column, since the M5
-  strap is 0.12 um wide). A stack as tall as the 1.6 um M8 strap left M6
+* Each stack from M5 to M8 has seven rows and two columns of cuts. A stack as tall as the 1.6 um M8 strap left M6
   landings 1.54 um tall, which breaks the 0.64 um limit on M6 across its
   direction (rule M6.W.2, 619 markers in the sampled windows of run
   ``full-w6``). Seven rows give 0.52 um landings, which is neither over the
   limit nor an even multiple of the 32 nm minimum width (rule M6.W.3). The
   deck's M5 to M9 rules found 2,695 M6.W.2 markers on the whole die of a
   grid-only floorplan with the old stack and none with seven rows.
-* Seven cuts in place of twenty raise a stack's resistance from about 1.4 to
-  about 4 ohm (V5 to V7 in series). At the average of about 0.15 mA a stack
-  carries, that adds about 0.4 mV to the drop, a small part of the 3% limit.
+* With 0.12 um M5 straps and one column of seven cuts, run ``full-w6b``
+  dropped 3.05% on VDD, against 2.75% in ``full-w6`` with twenty cuts: the
+  stacks and the thin M5 straps carry a larger part of the drop than their
+  average current suggests, since the current crowds into the stacks nearest
+  each bump. On the routed database of ``full-w6b`` with its grid built
+  again, an eighth row gave 3.03%, 0.216 um straps 2.91% with one column and
+  2.74% with two, and 2.66% with three, whose V6 cuts break the rule that a
+  cut is as wide as its M7 landing (runs ``pdn-vias``). The strap width
+  0.216 um is the next width that the kit allows above 0.12 um. The pair of
+  straps takes 0.5 um of each 5.4 um of M5.
 * The SRAMs' VDD and VSS rails run horizontally on M4 every 0.768 um. The M5
   straps that cross an SRAM are joined to its rails by V4 arrays, about three
   strap pairs per SRAM. Where a strap crosses the SRAM's side edge only part
@@ -863,6 +869,16 @@ Each stage's repair works to its margin with 5 ps of headroom (120, 80 and
 ``constraints/func.sdc``, with the same layer table. In run ``full-w6`` the
 placement repair read the floorplan's copy of the SDC and stopped at
 +115.07 ps, which the check, on the file itself, read as +114.9 ps.
+
+Slew and capacitance are repaired to 80% of their limits in every stage
+(``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20). The estimates before routing read
+M2 and M3 net capacitance 20 to 24% below extraction in run ``full-w6b``, and
+76 pins then exceeded the 320 ps slew limit at SS after routing; the 20%
+covers that error. The placement's repair also splits every net above 32
+loads (``flow/place_fanout.tcl``): six buffers of that run drove 58 to 112
+loads over long M2 and M3 wires, and their nets set 142 of the 148 endpoints
+whose routed slack differed from the global-route estimate by more than 50 ps.
+The limit is the flow's and stays out of the SDC.
 
 These are planned figures. The runs table records what each stage reached.
 
