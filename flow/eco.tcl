@@ -25,11 +25,28 @@ proc extract_all_corners {name} {
 }
 extract_all_corners 5_4_eco_before
 
+# The tree builder and the repairs work to the Liberty limit, not to the
+# specification's 60 ps at a register's clock pin at TT. The ECO works to
+# 55 ps at the slow corner: slew on a long leaf wire is about the same at SS
+# and TT.
+set ::hmap_clock_slew_limit 55
+
 proc report_state {label} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   utl::info FLW 980 [format "ECO %s: setup WNS %.1f ps, hold WNS %.1f ps" $label \
     [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  set over 0
+  set worst 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $::hmap_clock_slew_limit} {
+      incr over
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  utl::info FLW 985 [format "ECO %s: %d register clock pins over %d ps at the slow corner, worst %.1f ps" \
+    $label $over $::hmap_clock_slew_limit $worst]
   report_check_types -max_slew -max_capacitance -violators
 }
 report_state before
@@ -49,12 +66,9 @@ source $::env(HMAP_FLOW_DIR)/global_route.tcl
 global_route -start_incremental
 
 # CLOCK PIN SLEW
-# The tree builder and the repairs work to the Liberty limit, not to the
-# specification's 60 ps at a register's clock pin at TT. Registers whose
-# clock pin sees more than 55 ps at the slow corner get an SLVT buffer of
-# their own at their centre, one for each net. Slew on a long leaf wire is
-# about the same at SS and TT.
-set clock_slew_limit 55
+# Registers whose clock pin sees more than 55 ps at the slow corner get an
+# SLVT buffer of their own at their centre, one for each net.
+set clock_slew_limit $::hmap_clock_slew_limit
 set clock_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set slow_pins [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -90,8 +104,12 @@ dict for {net_name pins} $slow_pins {
 utl::info FLW 982 "ECO: $index clock buffers for [llength [concat {*}[dict values $slow_pins]]] register clock pins over $clock_slew_limit ps at the slow corner"
 
 # REPAIR
-# Slew and capacitance first, then hold.
-repair_design -verbose
+# Slew and capacitance first, then hold. Slew and capacitance are repaired
+# to 80% of their limits, as in the main flow, because the routing that
+# follows changes every wire a little: in a trial on run full-w6b's database,
+# a repair to the limits themselves left three pins up to 30 ps over them
+# once the block was routed again.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Every cell that was there before the ECO is locked while the new and
