@@ -71,11 +71,13 @@ global_route -start_incremental
 set clock_slew_limit $::hmap_clock_slew_limit
 set clock_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set slow_pins [dict create]
+set buffered_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $clock_slew_limit} {
     set db_pin [sta::sta_to_db_pin $pin]
     if {$db_pin ne "NULL" && [$db_pin getNet] ne "NULL" && ![[$db_pin getNet] isDoNotTouch]} {
       dict lappend slow_pins [[$db_pin getNet] getName] $db_pin
+      lappend buffered_pins $pin
     }
   }
 }
@@ -102,6 +104,15 @@ dict for {net_name pins} $slow_pins {
   incr index
 }
 utl::info FLW 982 "ECO: $index clock buffers for [llength [concat {*}[dict values $slow_pins]]] register clock pins over $clock_slew_limit ps at the slow corner"
+
+# The extracted parasitics have no wire for the new clock nets, so the hold
+# repair would see these registers clocked too early. In a trial on run
+# full-w6b's database it left three endpoints on them 1.1 to 7.5 ps short of
+# hold once the block was routed and extracted again. Their clock pins take
+# 20 ps of extra hold uncertainty for the repair, in the flow only.
+if {[llength $buffered_pins]} {
+  set_clock_uncertainty -hold 20 $buffered_pins
+}
 
 # REPAIR
 # Slew and capacitance first, then hold. Slew and capacitance are repaired
