@@ -30,9 +30,9 @@ try    routing of the changed nets                 router, first pass          o
        legalization (0 moved, 612 nets)                                        (26.9 GB) beside a sign-off run
 3      as 2, and only the 624 changed or           1,124,733 markers at 30%    stopped
        unrouted nets keep their guides
-4      every signal net's wire removed, guides     see below                   see below
-       kept; the changed nets get new guides from
-       the incremental global route
+4      every signal net's wire removed, guides     27,147 markers after the    routed clean (0 markers) in
+       kept; the changed nets get new guides from  first pass, as in the       49.5 minutes on 8 threads,
+       the incremental global route                main route                  23.8 GB; whole stage 73 minutes
 =====  ==========================================  ==========================  ===============================
 
 In try 3 the router's track assignment saw only the guided nets (2,735
@@ -46,4 +46,22 @@ a repeat of the trial; the ECO now times the routed database's own SDC.
 
 Try 4 is the form that the flow now uses. It routes the whole block again
 from the main global route's guides, as the main detailed route does, and
-costs about as long.
+costs about as long. Its database, extracted again, read::
+
+   [INFO FLW-0980] ECO after: setup WNS 21.5 ps, hold WNS -7.5 ps
+   _182275_/A2      320.00  350.28  -30.28 (VIOLATED)
+   wire11142/Y      320.00  348.75  -28.75 (VIOLATED)
+   place4643/A      320.00  320.02   -0.02 (VIOLATED)
+
+against 76 slew misses before (worst 477.6 ps). Timed without the flow's
+SRAM margin, three hold endpoints missed, by 7.5, 3.5 and 1.1 ps, all on
+registers behind the new clock buffers (``u_feed.current_llr_slot`` and
+``u_feed.step_index[0]``): the extracted parasitics had no wire for the new
+clock nets, so the hold repair saw those registers clocked too early. Two
+changes to ``flow/eco.tcl`` follow from this trial, neither yet run:
+
+* slew and capacitance are repaired to 80% of their limits, as in the main
+  flow, so that routing everything again cannot lift a repaired pin over
+  the limit;
+* the clock pins behind the new buffers take 20 ps of extra hold
+  uncertainty during the hold repair.
