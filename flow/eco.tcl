@@ -195,7 +195,11 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 source $::env(HMAP_FLOW_DIR)/supplies.tcl
 
+# The database is written before the extraction, because extract_parasitics
+# drops the router's patches from the wires. Run full-w6c wrote it after the
+# extraction, and its sign-off found 37,200 M2 and 1,754 M3 min-area markers,
+# and corner-spacing and via-enclosure markers, on wires without patches.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
 extract_all_corners 5_4_eco_after
 report_state after
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
