@@ -282,7 +282,9 @@ could take up any of them in that run.
      - high
      - The ECO stage gives every register whose clock pin sees more than
        55 ps at SS an SLVT buffer at its centre, one for each net.
-     - ECO stage of ``full-w6b`` (``flow/eco.tcl``)
+     - ECO stage of ``full-w6c`` (``flow/eco.tcl``): no clock pin over
+       60 ps at TT (worst 50.5 ps), but two registers behind the new
+       buffers missed hold, and their routed insertion rose to 411.8 ps
    * - C4
      - The builder gives unequal depths below a gate, so single trees spread
        widely (the line tree from 285.1 to 355.2 ps). Block skew is 114.3 ps at

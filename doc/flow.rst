@@ -83,21 +83,23 @@ reads the final files as they stand and never starts the flow.
 Stage time and memory
 ^^^^^^^^^^^^^^^^^^^^^
 
-The figures are those of run ``full-w6b``, taken from its ORFS logs, and the
-views were timed on its final database. The release run replaces them.
+The figures are those of run ``full-w6c``, the first uninterrupted ``make
+signoff`` (about 3 h 40 min to the sign-off command), taken from its ORFS
+logs. The views were timed on the final database of ``full-w6b``.
 
 ===============  =======  ==================  ==================
 stage            threads  time                peak memory
 ===============  =======  ==================  ==================
-synthesis        8        9.0 min             1.1 GB
-floorplan        8        3.9 min             1.3 GB
-placement        8        32.8 min            2.2 GB
-clock tree       8        15.1 min            2.8 GB
-global route     8        29.8 min            4.3 GB
-detailed route   14       38.5 min            22.1 GB
-ECO              14       n/a (release run)   n/a (release run)
-final report     8        14.1 min            5.5 GB
-views            4        6.4 min             n/a (release run)
+synthesis        8        9.7 min             1.1 GB
+floorplan        8        3.8 min             1.3 GB
+placement        8        32.3 min            2.2 GB
+clock tree       8        20.5 min            2.8 GB
+global route     8        26.0 min            4.2 GB
+detailed route   14       45.9 min            22.3 GB
+ECO              14       63.8 min            25.0 GB
+final report     8        about 16 min        5.5 GB
+sign-off         n/a      55 min              n/a
+views            4        6.4 min             n/a
 ===============  =======  ==================  ==================
 
 Technology set-up
@@ -195,14 +197,13 @@ same nets that it is judged on meets the mean capacitance by construction, so
 a correlation on a database that the table was not fitted on is the real
 test.
 
-On the final database of run ``full-w6b``, which the committed table was not
-fitted on, the table read M2 -23.9%, M3 -20.4%, M4 -6.2%, M5 -2.2%, M6
-+0.1% and M7 +7.8%, and 148 of the 1,000 worst endpoints differed by more
-than 50 ps. The table was fitted on run ``full-w6`` against global-route
-lengths, which run 31% (M2) and 26% (M3) longer than the routed wire. A fit
-on ``full-w6b`` by the present script reads 0% there and leaves 69
-endpoints over 50 ps, most of them behind six high-fanout placement buffers.
-No release run has been made.
+The committed table was fitted on the final database of run ``full-w6b``.
+On the final database of run ``full-w6c``, which it was not fitted on, it
+read M2 -0.79%, M3 -0.70%, M4 -0.78%, M5 -1.15%, M6 -0.70% and M7 +1.59%,
+all within 5%, and 1 of the 1,000 worst endpoints differed by more than
+50 ps (-53.0 ps at ``u_feed.sample_word[59]``, the estimate pessimistic). The
+table before it, fitted on ``full-w6`` against global-route lengths, had read
+M2 -23.9% and M3 -20.4% on ``full-w6b``, with 148 endpoints over 50 ps.
 
 Stage margins
 -------------
@@ -226,7 +227,11 @@ reaches its target, and in run ``full-w6`` our check, which reads
 ``func.sdc``, measured the placed database 0.1 ps under its margin. ``make
 check-stage-margins`` judges all three stages and the sign-off slack, reading
 the extracted slack from the sign-off report, so it runs after ``make
-signoff``.
+signoff``. On run ``full-w6c`` it passed: placement +120.0 ps, clock tree
++94.1 ps, global route +79.5 ps, and sign-off +74.1 ps, 5.4 ps below the
+global-route stage. Every repair also works to 80% of the slew and
+capacitance limits (``SLEW_MARGIN`` and ``CAP_MARGIN`` in
+``flow/config.mk``).
 
 Hooks
 -----
@@ -371,14 +376,22 @@ the Hornachos-MAP specification, section Clock tree.
 ECO
 ^^^
 
-The ECO stage is also being changed, and it has not yet run to its end on
-this block. As it stands, ``flow/eco.tcl`` loads the routed database,
-extracts it and times it at both corners with the SRAM hold margin. It gives
-register clock pins over 55 ps of slew a buffer of their own, repairs slew,
-capacitance and hold, and legalizes the new cells with every old one locked.
-It then removes the wires of every net with a new, resized or moved cell,
-routes them again and writes ``5_4_eco.odb``, which the Makefile copies to
-``5_route.odb``.
+``flow/eco.tcl`` loads the routed database and its SDC, extracts it and
+times it at both corners with the SRAM hold margin. It gives register clock
+pins over 55 ps of slew at SS a buffer of their own, with 20 ps of extra
+hold uncertainty on the pins behind it, repairs slew and capacitance to 80%
+of their limits and then hold, and legalizes the new cells with every old
+one locked. It removes the wires of every signal net and routes the whole
+block again from the guides, since routing only the changed nets among the
+old wires failed (``runs/eco-trials.rst``). It writes ``5_4_eco.odb`` before
+it extracts the result, because the extraction drops the router's patches,
+and the Makefile copies the file to ``5_route.odb``.
+
+In run ``full-w6c`` the stage took 64 minutes and closed every slew and
+clock-pin miss, but it wrote its database after the extraction, so the
+final layout lacked the router's patches (``runs/full-w6c.rst``), and two
+registers behind its clock buffers missed hold. The write now comes first;
+no run has tried it yet.
 
 Hand-off views
 --------------

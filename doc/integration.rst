@@ -21,23 +21,26 @@ after any reset.
 The block's own insertion delay is budgeted at 350 ps on ``clk`` and 420 ps
 on ``cfg_clk``, with at most 80 ps of skew in each. The SoC's spine must
 balance other loads of the same clock against the measured figures below,
-from the routed and extracted database of run ``full-w6b``, which misses the
+from the routed and extracted database of run ``full-w6c``, which misses the
 ``clk`` budget (the block is not signed off).
 
 ==========================================  ========  ========  ========
 figure                                      SS        TT        FF
 ==========================================  ========  ========  ========
-``clk`` mean arrival at the port registers  313.2 ps  254.8 ps  224.1 ps
-``cfg_clk`` mean arrival                    367.9 ps  285.7 ps  242.0 ps
+``clk`` mean arrival at the port registers  318.4 ps  258.3 ps  226.7 ps
+``cfg_clk`` mean arrival                    372.1 ps  288.8 ps  244.5 ps
 ==========================================  ========  ========  ========
 
-At SS the ``clk`` sinks arrive from 287.8 to 414.4 ps (mean 338.4 ps) and
-the ``cfg_clk`` sinks from 350.8 to 407.2 ps (mean 394.8 ps).
+At SS the ``clk`` sinks arrive from 290.7 to 411.8 ps (mean 343.7 ps) and
+the ``cfg_clk`` sinks from 353.4 to 412.7 ps (mean 399.2 ps). The latest
+``clk`` sinks are registers behind the clock buffers that the ECO stage adds
+for clock-pin slew; at the clock tree the ``clk`` sinks spanned 284.8 to
+357.4 ps.
 
 The mean arrivals are the sign-off command's, with the 5% late derate. The
-insertion figures are our clock-tree check's at SS with the same derate, and
-the latest ``clk`` sinks are SRAM clock pins, whose timing view is typical
-only, so those figures are estimates.
+insertion figures are our clock-tree check's at SS with the same derate.
+SRAM clock pins are among the sinks, and their timing view is typical only,
+so those figures are estimates.
 
 Resets
 ------
@@ -62,11 +65,12 @@ LDPC a priori (``ldpc_apr_*``)     east, upper   600 ps of ``clk``
 LDPC extrinsic (``ldpc_ext_*``)    east, lower   600 ps of ``clk``
 AXI4-Lite (``axi_*``)              south         1,100 ps of ``cfg_clk``
 ``clk_phase``                      southwest     420 ps of ``clk``
-scan (``scan_*``)                  west, east    40% of the period
+scan (``scan_*``)                  west, east    40% of the period of the chain's clock
 =================================  ============  =========================
 
 Every port is driven by a ``BUFx4`` and loaded with 10 fF in the block's
-constraints.
+constraints. Scan chain 7 (``scan_in[7]``, ``scan_out[7]``) counts from
+``cfg_clk``, the other chains from ``clk``.
 
 Scan
 ----
@@ -75,6 +79,18 @@ The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, with
 ``scan_en`` as the shift enable and ``scan_mode`` held high through the whole
 test. The configuration domain shifts on ``cfg_clk`` at half the shift clock
 and has its own chain.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final database: the GDS,
+an abstract LEF (pins on their edges, obstructions on M1 to M8, supply pins
+on the M9 straps), a Liberty model at each of SS, TT and FF, the netlist,
+one SPEF for all corners (the kit has one set of extraction rules) and the
+SDC of each mode. Their contents and limits are in the Hornachos-MAP flow
+notes, section Hand-off views. The ``axi_*`` ports and scan chain 7 have no
+arcs in the models, since they are timed against ``cfg_clk``, which the
+block makes inside; the top times them on the netlist and SPEF.
 
 Power
 -----
@@ -85,5 +101,7 @@ The static drop of the block is analysed with the SoC's bumps above it on a
 centre 20 um in from the die's southwest corner, and each bump taken as a
 16 um pad. Each SRAM is counted at 3 mW. A different bump grid needs the
 drop analysis again, and the block's share of the drop limit must be agreed
-with the SoC, since the drops of the levels add.
+with the SoC, since the drops of the levels add. Run ``full-w6c`` measured 2.73%
+on VDD and 2.60% on VSS with these bumps, both estimates, against the 3%
+that the block is given.
 
