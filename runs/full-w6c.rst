@@ -133,3 +133,18 @@ scan shift              PASS    8 chains in 3,818 clk cycles
 The routed clock figures include the ECO's four clock buffers, which add up
 to about 50 ps at ``u_feed``. The layer table was fitted on ``full-w6b`` and
 judged here on a database that it was not fitted on.
+
+Views
+-----
+
+``make views check-views`` in the clone, by hand, after the sign-off
+command (views started at 21:32, read-back ended at 21:45)::
+
+   CHECK VIEWS PASS
+
+The LEF, the three Liberty models, the netlist with the SPEF and both SDC
+files, and the GDS were read back. All 54 compared arcs passed: input setup
+and hold at ``eq_valid``, ``eq_data[0]`` and ``ldpc_apr_data[0]`` agree to
+0.0 ps, and clock-to-output at ``eq_ready``, ``ldpc_ext_data[0]`` and
+``ldpc_ext_valid`` within 1.7 ps. The block's own timing at FF in that
+session read -16.5 ps of hold, the miss above.
