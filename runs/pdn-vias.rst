@@ -36,12 +36,14 @@ Drop on VDD
 -----------
 
 Run ``full-w6b`` dropped 3.05% on VDD (limit 3%) with seven rows of cuts,
-against 2.75% with twenty in ``full-w6``. We compared grid forms on the
-routed database of ``full-w6b``: the grid was taken out (``pdngen -ripup``)
-and built again with each form, and OpenROAD's power-grid analysis
-(``analyze_power_grid``) then ran with that run's power per instance, the
-layer resistances of the sign-off run and the M9 bump sources of the
-specification. Signal wires stayed in place, so these layouts were judged
+against 2.75% with twenty in ``full-w6``. The grid forms were compared on
+the routed database of ``full-w6b``: the grid was taken out (``pdngen -ripup``)
+and built again with each form. The drop was then computed by the
+script that the sign-off command had generated for its drop check of
+``full-w6b`` (OpenROAD's ``analyze_power_grid`` with that run's power per
+instance, layer resistances and bump sources), pointed at each regridded
+database outside the project. These are trial figures; the block's figure
+is the sign-off command's on a full run (2.73% in ``full-w6c``). Signal wires stayed in place, so these layouts were judged
 for drop only. Each form was also built alone on the floorplan and checked
 with the deck's upper-layer rules, as above.
 
