@@ -68,13 +68,13 @@ $(STAMPS)/place-repair: $(STAMPS)/place flow/place_repair.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(STAMPS)/cts: $(STAMPS)/place-repair flow/clock.mk flow/clock_tree.tcl flow/post_cts.tcl flow/balance_trees.tcl \
-  flow/sram_clock_level.tcl flow/sram_hold_margin.tcl FORCE
+  flow/sram_clock_level.tcl flow/sram_hold_margin.tcl flow/clock_pin_buffers.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(STAMPS)/global-route: $(STAMPS)/cts flow/route.mk flow/global_route.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(STAMPS)/eco: $(STAMPS)/global-route flow/eco.tcl FORCE
+$(STAMPS)/eco: $(STAMPS)/global-route flow/eco.tcl flow/clock_pin_buffers.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(STAMPS)/final: $(STAMPS)/eco flow/final_report.tcl flow/final_timing.tcl FORCE

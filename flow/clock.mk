@@ -15,6 +15,15 @@ export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
 export HMAP_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 
+# CLOCK PIN BUFFERS
+# After the tree, a register clock pin over 40 ps at the slow corner in the
+# placement estimate gets a buffer of its own; the ECO stage does the same at
+# 55 ps on the extracted database. The specification's limit is 60 ps at TT,
+# and routing raised some pins' slew by half over this step's estimate in
+# run full-w6c (flow/post_cts.tcl).
+export HMAP_CTS_CLOCK_PIN_SLEW = 40
+export HMAP_CLOCK_PIN_BUFFER = BUFx4_ASAP7_75t_SL
+
 # REPAIR AFTER THE TREE
 # The flow reads no SDC at this step, so the post-tree script reads this one.
 # The setup target is the stage margin of 75 ps with 5 ps of headroom. The

@@ -66,52 +66,22 @@ source $::env(HMAP_FLOW_DIR)/global_route.tcl
 global_route -start_incremental
 
 # CLOCK PIN SLEW
-# Registers whose clock pin sees more than 55 ps at the slow corner get an
-# SLVT buffer of their own at their centre, one for each net.
-set clock_slew_limit $::hmap_clock_slew_limit
-set clock_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set slow_pins [dict create]
-set buffered_pins {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $clock_slew_limit} {
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {$db_pin ne "NULL" && [$db_pin getNet] ne "NULL" && ![[$db_pin getNet] isDoNotTouch]} {
-      dict lappend slow_pins [[$db_pin getNet] getName] $db_pin
-      lappend buffered_pins $pin
-    }
-  }
-}
-set index 0
-dict for {net_name pins} $slow_pins {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    lassign [[$pin getInst] getLocation] pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
-  }
-  set buffer [odb::dbInst_create $block $clock_buffer_master eco_clock_buffer_$index]
-  set net [odb::dbNet_create $block eco_clock_net_$index]
-  $net setSigType CLOCK
-  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [$block findNet $net_name]
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
-  incr index
-}
-utl::info FLW 982 "ECO: $index clock buffers for [llength [concat {*}[dict values $slow_pins]]] register clock pins over $clock_slew_limit ps at the slow corner"
+# Registers whose clock pin still sees more than 55 ps at the slow corner get
+# an SLVT buffer of their own (flow/clock_pin_buffers.tcl), as in the
+# clock-tree step, which does the same at its own limit.
+source $::env(HMAP_FLOW_DIR)/clock_pin_buffers.tcl
+set buffered_pins [hmap_buffer_clock_pins $::hmap_clock_slew_limit $::env(HMAP_CLOCK_PIN_BUFFER) eco_clock]
 
-# The extracted parasitics have no wire for the new clock nets, so the hold
-# repair would see these registers clocked too early. In a trial on run
-# full-w6b's database it left three endpoints on them 1.1 to 7.5 ps short of
-# hold once the block was routed and extracted again. Their clock pins take
-# 20 ps of extra hold uncertainty for the repair, in the flow only.
+# The extracted parasitics have no wire for the new clock nets, and the new
+# buffer's input is not in the old net's extracted network, so the repair
+# can see these registers clocked too early: nearer the old driver's output
+# than the far end of its wire. In run full-w6c, the repair worked to
+# +10 ps with 20 ps of extra hold uncertainty on such pins, and sign-off
+# then read -16.5 ps at FF on one of them, so the repair's view was 46.5 ps
+# early. Their clock pins take 50 ps of extra hold uncertainty for the
+# repair, in the flow only.
 if {[llength $buffered_pins]} {
-  set_clock_uncertainty -hold 20 $buffered_pins
+  set_clock_uncertainty -hold 50 $buffered_pins
 }
 
 # REPAIR

@@ -108,14 +108,31 @@ foreach name $::hmap_special_nets {
   [$block findNet $name] clearSpecial
 }
 
+# CLOCK PIN SLEW
+# The tree builder sizes each leaf net on the M5 estimate, and a few
+# registers stand at the far end of a long leaf wire. In run full-w6c, 21
+# register clock pins on 4 nets were over 55 ps at the slow corner once
+# routed (worst 101.2 ps), and only the ECO stage buffered them, after the
+# last hold repair that could see their wires; two of them then missed hold
+# at sign-off. This step's estimate of those pins was 41.0 to 109.1 ps, and
+# routing raised some by half (41.0 to 62.0 ps, 44.8 to 62.3 ps), so every
+# register clock pin over HMAP_CTS_CLOCK_PIN_SLEW here gets a buffer now
+# (flow/clock_pin_buffers.tcl), ahead of the balance, the repairs and the
+# router, which all see it. The ECO keeps its own pass at 55 ps.
+set ::clock_tree_built 1
+source $::env(HMAP_SDC)
+estimate_parasitics -placement
+source $::env(HMAP_FLOW_DIR)/clock_pin_buffers.tcl
+hmap_buffer_clock_pins $::env(HMAP_CTS_CLOCK_PIN_SLEW) $::env(HMAP_CLOCK_PIN_BUFFER) cts_clock_pin \
+  $::hmap_trunk_nets
+source $::env(HMAP_FLOW_DIR)/supplies.tcl
+
 # TREE BALANCE
 # The tree builder balances no tree against another when it is given its
 # nets. Each tree below the spine is measured by the mean arrival at its
 # registers, and every tree that is early gets a chain of SLVT buffers ahead
 # of its root, until all come within a few ps of the latest.
 if {$::env(HMAP_UPPER_TREE) eq "spine"} {
-  set ::clock_tree_built 1
-  source $::env(HMAP_SDC)
   estimate_parasitics -placement
   source $::env(HMAP_FLOW_DIR)/balance_trees.tcl
   source $::env(HMAP_FLOW_DIR)/sram_clock_level.tcl
