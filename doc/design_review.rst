@@ -281,10 +281,14 @@ could take up any of them in that run.
        builder and the repairs work to the Liberty limit only.
      - high
      - The ECO stage gives every register whose clock pin sees more than
-       55 ps at SS an SLVT buffer at its centre, one for each net.
+       55 ps at SS an SLVT buffer at its centre, one for each net. Since
+       ``full-w6c``, the clock-tree step does the same at 40 ps at SS in its
+       estimate, ahead of the balance and the repairs
+       (``flow/clock_pin_buffers.tcl``).
      - ECO stage of ``full-w6c`` (``flow/eco.tcl``): no clock pin over
        60 ps at TT (worst 50.5 ps), but two registers behind the new
-       buffers missed hold, and their routed insertion rose to 411.8 ps
+       buffers missed hold, and their routed insertion rose to 411.8 ps.
+       The clock-tree step's buffers are in run ``full-w6d``
    * - C4
      - The builder gives unequal depths below a gate, so single trees spread
        widely (the line tree from 285.1 to 355.2 ps). Block skew is 114.3 ps at

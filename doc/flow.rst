@@ -312,10 +312,18 @@ hook reads is written with ``::``.
        generated clock's source by query
    * - ``POST_CTS_TCL``, ``post_cts.tcl``
      - releases the trunk, hangs the SRAM clocks on the register tree, reads
-       ``func.sdc`` again with the tree built and repairs to the clock-tree
-       target
-     - ``HMAP_CTS_SETUP_MARGIN``, ``HMAP_SRAM_CLOCK_BUFFER``
+       ``func.sdc`` again with the tree built, buffers slow register clock
+       pins, and repairs to the clock-tree target
+     - ``HMAP_CTS_SETUP_MARGIN``, ``HMAP_SRAM_CLOCK_BUFFER``,
+       ``HMAP_CTS_CLOCK_PIN_SLEW``
      - nets and taps kept by the pre-tree hook in ``::`` variables
+   * - ``clock_pin_buffers.tcl``
+     - gives the register clock pins over a slew limit on one net an SLVT
+       buffer at their centre; called by the post-tree hook (40 ps at SS in
+       the placement estimate) and by the ECO (55 ps at SS, extracted)
+     - ``HMAP_CLOCK_PIN_BUFFER``, the limit
+     - register clock pins by ``all_registers``; the trunk's nets and
+       dont_touch nets are skipped
    * - ``balance_trees.tcl``, ``sram_clock_level.tcl``
      - with the spine, delay each early tree by a chain of buffers ahead of
        its root, and feed a late SRAM clock from a higher tree level
@@ -369,8 +377,9 @@ carries the clock from the southwest pin to the logic band between the SRAM
 rows. With ``HMAP_UPPER_TREE = spine`` one large SLVT buffer at the band's
 centre drives every gate, and the tree builder builds only the nets below
 the gates. After the tree the divider is joined at the trunk's end, each SRAM
-gets a buffer fed from a leaf near its pin, the trees below the spine are
-balanced by buffer chains, and setup and hold are repaired. The plan is in
+gets a buffer fed from a leaf near its pin, register clock pins over 40 ps
+at SS get a buffer for each net, the trees below the spine are balanced by
+buffer chains, and setup and hold are repaired. The plan is in
 the Hornachos-MAP specification, section Clock tree.
 
 ECO
@@ -378,7 +387,7 @@ ECO
 
 ``flow/eco.tcl`` loads the routed database and its SDC, extracts it and
 times it at both corners with the SRAM hold margin. It gives register clock
-pins over 55 ps of slew at SS a buffer of their own, with 20 ps of extra
+pins over 55 ps of slew at SS a buffer of their own, with 50 ps of extra
 hold uncertainty on the pins behind it, repairs slew and capacitance to 80%
 of their limits and then hold, and legalizes the new cells with every old
 one locked. It removes the wires of every signal net and routes the whole
@@ -390,8 +399,13 @@ and the Makefile copies the file to ``5_route.odb``.
 In run ``full-w6c`` the stage took 64 minutes and closed every slew and
 clock-pin miss, but it wrote its database after the extraction, so the
 final layout lacked the router's patches (``runs/full-w6c.rst``), and two
-registers behind its clock buffers missed hold. The write now comes first;
-no run has tried it yet.
+registers behind its clock buffers missed hold: the repair saw them 46.5 ps
+earlier than sign-off did, since the new buffers' inputs are not in the
+extracted network. The write now comes first, the clock-tree step buffers
+slow clock pins itself (40 ps at SS in its estimate, where routing raised
+some pins' slew by half in ``full-w6c``), and the ECO's extra hold
+uncertainty on the pins that it still buffers is 50 ps. Run ``full-w6d``
+is the first with these.
 
 Hand-off views
 --------------

@@ -618,6 +618,12 @@ Structure
   register are ordinary leaves. In run ``full-w6`` the ``clk_phase``
   register took the trunk's end with the divider, 333 ps ahead of the mean,
   which broke the port-register skew limit.
+* A register whose clock pin is over 40 ps at SS in the post-tree estimate
+  gets an SLVT buffer with the other slow pins of its net, at their centre,
+  before the trees are balanced. The limit is the specification's 60 ps at
+  TT less what routing added in run ``full-w6c``, where some pins' slew rose
+  by half over this estimate (44.8 to 62.3 ps at SS). The ECO stage buffers
+  what is still over 55 ps at SS on the extracted database.
 * The SRAMs' clock pins are left off the tree while it is built. Each is
   then joined through a buffer of its own to the level above the nearest
   leaf of its gate's tree. An SRAM whose clock still comes more than 15 ps
