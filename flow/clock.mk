@@ -22,7 +22,12 @@ export HMAP_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 # and routing raised some pins' slew by half over this step's estimate in
 # run full-w6c (flow/post_cts.tcl).
 export HMAP_CTS_CLOCK_PIN_SLEW = 40
-export HMAP_CLOCK_PIN_BUFFER = BUFx4_ASAP7_75t_SL
+# A BUFx4 gave 22 pins on one group 50.4 ps in a trial on run full-w6c's
+# placement, no better than without it, so the buffer is the tree's BUFx12.
+export HMAP_CLOCK_PIN_BUFFER = BUFx12_ASAP7_75t_SL
+# The slow pins of one net are grouped within 20 um, one buffer a group; a
+# leaf cluster of the tree builder spans about that (flow/clock_pin_buffers.tcl).
+export HMAP_CLOCK_PIN_GROUP = 20
 
 # REPAIR AFTER THE TREE
 # The flow reads no SDC at this step, so the post-tree script reads this one.

@@ -1,11 +1,15 @@
 # CLOCK PIN BUFFERS
 # Sourced by the clock-tree step (flow/post_cts.tcl) and by the ECO stage
 # (flow/eco.tcl). Every register whose clock pin sees more than the given
-# slew, in the timing that is loaded, gets an SLVT buffer of its own: one
-# buffer for each clock net, at the centre of that net's slow pins, which it
-# then drives. Nets that are dont_touch or named in skip_nets (the trunk
-# and the spine) are left alone. The new cells are PLACED at the centre and legalized by the
-# caller's detailed_placement.
+# slew, in the timing that is loaded, gets an SLVT buffer of its own. The
+# slow pins of one clock net are grouped by place: a pin joins the first
+# group whose first pin lies within HMAP_CLOCK_PIN_GROUP um (Manhattan), and
+# each group gets one buffer at its centre, which then drives it. One buffer
+# for a whole net stood between groups far apart in a trial on run
+# full-w6c's placement and left both at the end of long wires (402.9 ps of
+# insertion, 45 ps later than without it). Nets that are dont_touch or
+# named in skip_nets (the trunk and the spine) are left alone. The new cells
+# are PLACED at the centre and legalized by the caller's detailed_placement.
 #
 # Returns the list of buffered clock pins (OpenSTA pins).
 proc hmap_buffer_clock_pins {limit master_name prefix {skip_nets {}}} {
@@ -26,12 +30,39 @@ proc hmap_buffer_clock_pins {limit master_name prefix {skip_nets {}}} {
       }
     }
   }
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(HMAP_CLOCK_PIN_GROUP) * $units}]
+  set groups {}
+  dict for {net_name pins} $slow_pins {
+    set seeds {}
+    set members [dict create]
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] x y
+      set found -1
+      for {set k 0} {$k < [llength $seeds]} {incr k} {
+        lassign [lindex $seeds $k] seed_x seed_y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          set found $k
+          break
+        }
+      }
+      if {$found < 0} {
+        set found [llength $seeds]
+        lappend seeds [list $x $y]
+      }
+      dict lappend members $found $pin
+    }
+    dict for {k group} $members {
+      lappend groups [list $net_name $group]
+    }
+  }
   set index 0
   while {[$block findInst ${prefix}_buffer_$index] ne "NULL"} {
     incr index
   }
   set first $index
-  dict for {net_name pins} $slow_pins {
+  foreach entry $groups {
+    lassign $entry net_name pins
     set x 0
     set y 0
     foreach pin $pins {
@@ -50,8 +81,9 @@ proc hmap_buffer_clock_pins {limit master_name prefix {skip_nets {}}} {
       $pin disconnect
       $pin connect $net
     }
-    utl::info FLW 987 [format "clock pin buffers: %s on %s for %d register clock pins" \
-      [$buffer getName] $net_name [llength $pins]]
+    utl::info FLW 987 [format "clock pin buffers: %s on %s for %d register clock pins at (%.1f, %.1f) um" \
+      [$buffer getName] $net_name [llength $pins] [expr {double($x) / [llength $pins] / $units}] \
+      [expr {double($y) / [llength $pins] / $units}]]
     incr index
   }
   utl::info FLW 982 [format "clock pin buffers: %d %s for %d register clock pins over %.0f ps at the slow corner" \
