@@ -25,8 +25,9 @@ export HMAP_CTS_CLOCK_PIN_SLEW = 40
 # A BUFx4 gave 22 pins on one group 50.4 ps in a trial on run full-w6c's
 # placement, no better than without it, so the buffer is the tree's BUFx12.
 export HMAP_CLOCK_PIN_BUFFER = BUFx12_ASAP7_75t_SL
-# The slow pins of one net are grouped within 20 um, one buffer a group; a
-# leaf cluster of the tree builder spans about that (flow/clock_pin_buffers.tcl).
+# The slow pins of one net are grouped within 20 um, one buffer a group. In
+# run full-w6c the 22 slow pins of one feed net lay within 17 um of each
+# other, and the next group on a net was 80 um away (flow/clock_pin_buffers.tcl).
 export HMAP_CLOCK_PIN_GROUP = 20
 
 # REPAIR AFTER THE TREE
