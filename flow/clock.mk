@@ -26,8 +26,9 @@ export HMAP_CTS_CLOCK_PIN_SLEW = 40
 # placement, no better than without it, so the buffer is the tree's BUFx12.
 export HMAP_CLOCK_PIN_BUFFER = BUFx12_ASAP7_75t_SL
 # The slow pins of one net are grouped within 20 um, one buffer a group. In
-# run full-w6c the 22 slow pins of one feed net lay within 17 um of each
-# other, and the next group on a net was 80 um away (flow/clock_pin_buffers.tcl).
+# run full-w6c the 22 slow pins of one feed net lay in a box of 16.4 by
+# 7.0 um, and the next group on a net was 80 um away
+# (flow/clock_pin_buffers.tcl).
 export HMAP_CLOCK_PIN_GROUP = 20
 
 # REPAIR AFTER THE TREE
