@@ -282,8 +282,9 @@ could take up any of them in that run.
      - high
      - The ECO stage gives every register whose clock pin sees more than
        55 ps at SS an SLVT buffer at its centre, one for each net. Since
-       ``full-w6c``, the clock-tree step does the same at 40 ps at SS in its
-       estimate, ahead of the balance and the repairs
+       ``full-w6c``, the clock-tree step gives such pins a ``BUFx12`` for
+       each group within 20 um, at 40 ps at SS in its estimate, ahead of the
+       balance and the repairs
        (``flow/clock_pin_buffers.tcl``).
      - ECO stage of ``full-w6c`` (``flow/eco.tcl``): no clock pin over
        60 ps at TT (worst 50.5 ps), but two registers behind the new

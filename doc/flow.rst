@@ -318,10 +318,11 @@ hook reads is written with ``::``.
        ``HMAP_CTS_CLOCK_PIN_SLEW``
      - nets and taps kept by the pre-tree hook in ``::`` variables
    * - ``clock_pin_buffers.tcl``
-     - gives the register clock pins over a slew limit on one net an SLVT
-       buffer at their centre; called by the post-tree hook (40 ps at SS in
-       the placement estimate) and by the ECO (55 ps at SS, extracted)
-     - ``HMAP_CLOCK_PIN_BUFFER``, the limit
+     - groups the register clock pins over a slew limit on one net by place
+       (within 20 um) and gives each group an SLVT ``BUFx12`` at its centre;
+       called by the post-tree hook (40 ps at SS in the placement estimate)
+       and by the ECO (55 ps at SS, extracted)
+     - ``HMAP_CLOCK_PIN_BUFFER``, ``HMAP_CLOCK_PIN_GROUP``, the limit
      - register clock pins by ``all_registers``; the trunk's nets and
        dont_touch nets are skipped
    * - ``balance_trees.tcl``, ``sram_clock_level.tcl``
@@ -378,7 +379,7 @@ rows. With ``HMAP_UPPER_TREE = spine`` one large SLVT buffer at the band's
 centre drives every gate, and the tree builder builds only the nets below
 the gates. After the tree the divider is joined at the trunk's end, each SRAM
 gets a buffer fed from a leaf near its pin, register clock pins over 40 ps
-at SS get a buffer for each net, the trees below the spine are balanced by
+at SS get a buffer for each group of them, the trees below the spine are balanced by
 buffer chains, and setup and hold are repaired. The plan is in
 the Hornachos-MAP specification, section Clock tree.
 

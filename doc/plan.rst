@@ -619,8 +619,10 @@ Structure
   register took the trunk's end with the divider, 333 ps ahead of the mean,
   which broke the port-register skew limit.
 * A register whose clock pin is over 40 ps at SS in the post-tree estimate
-  gets an SLVT buffer with the other slow pins of its net, at their centre,
-  before the trees are balanced. The limit is the specification's 60 ps at
+  gets an SLVT ``BUFx12`` with the slow pins of its net within 20 um, at
+  their centre, before the trees are balanced. One ``BUFx4`` for a whole
+  net, as first tried on run ``full-w6c``'s placement, stood between two
+  groups 80 um apart and left 22 pins at 50.4 ps. The limit is the specification's 60 ps at
   TT less what routing added in run ``full-w6c``, where some pins' slew rose
   by half over this estimate (44.8 to 62.3 ps at SS). The ECO stage buffers
   what is still over 55 ps at SS on the extracted database.
