@@ -34,4 +34,6 @@ pdn-vias       6  floorplan  not       not       not        not        grid only
                   routed db  timed     timed     timed      estimated
 eco-trials     6  ECO on     +21.5     0         see        not        0 router    see record       `eco-trials <eco-trials.rst>`_
                   full-w6b   (flow)              record     estimated  markers
+cts-pin-       6  clock      +88.0     0         +8.0       not        not routed  see record       `cts-pin-buffers <cts-pin-buffers.rst>`_
+buffers           tree       (flow)              (flow)     estimated
 =============  =  =========  ========  ========  =========  =========  ==========  ===============  ====================================
