@@ -289,7 +289,9 @@ could take up any of them in that run.
      - ECO stage of ``full-w6c`` (``flow/eco.tcl``): no clock pin over
        60 ps at TT (worst 50.5 ps), but two registers behind the new
        buffers missed hold, and their routed insertion rose to 411.8 ps.
-       The clock-tree step's buffers are in run ``full-w6d``
+       Run ``full-w6d`` with the clock-tree step's buffers: worst clock-pin
+       slew 45.1 ps at TT and hold +8.7 ps at FF (sign-off passes), but the
+       ``clk`` insertion rose to 394.0 ps at the tree and 409.5 ps routed
    * - C4
      - The builder gives unequal depths below a gate, so single trees spread
        widely (the line tree from 285.1 to 355.2 ps). Block skew is 114.3 ps at

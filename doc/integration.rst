@@ -21,21 +21,22 @@ after any reset.
 The block's own insertion delay is budgeted at 350 ps on ``clk`` and 420 ps
 on ``cfg_clk``, with at most 80 ps of skew in each. The SoC's spine must
 balance other loads of the same clock against the measured figures below,
-from the routed and extracted database of run ``full-w6c``, which misses the
-``clk`` budget (the block is not signed off).
+from the routed and extracted database of run ``full-w6d``, which the
+sign-off command passes but which misses the ``clk`` insertion and skew
+budgets of our own clock-tree check.
 
 ==========================================  ========  ========  ========
 figure                                      SS        TT        FF
 ==========================================  ========  ========  ========
-``clk`` mean arrival at the port registers  318.4 ps  258.3 ps  226.7 ps
-``cfg_clk`` mean arrival                    372.1 ps  288.8 ps  244.5 ps
+``clk`` mean arrival at the port registers  318.7 ps  258.5 ps  226.9 ps
+``cfg_clk`` mean arrival                    375.3 ps  291.9 ps  247.4 ps
 ==========================================  ========  ========  ========
 
-At SS the ``clk`` sinks arrive from 290.7 to 411.8 ps (mean 343.7 ps) and
-the ``cfg_clk`` sinks from 353.4 to 412.7 ps (mean 399.2 ps). The latest
-``clk`` sinks are registers behind the clock buffers that the ECO stage adds
-for clock-pin slew; at the clock tree the ``clk`` sinks spanned 284.8 to
-357.4 ps.
+At SS the ``clk`` sinks arrive from 277.1 to 409.5 ps (mean 343.9 ps) and
+the ``cfg_clk`` sinks from 356.4 to 415.5 ps (mean 402.5 ps). The latest
+``clk`` sinks are registers behind the clock-pin buffers that the clock-tree
+step adds for slew; at the clock tree the ``clk`` sinks spanned 269.2 to
+394.0 ps.
 
 The mean arrivals are the sign-off command's, with the 5% late derate. The
 insertion figures are our clock-tree check's at SS with the same derate.
@@ -101,7 +102,7 @@ The static drop of the block is analysed with the SoC's bumps above it on a
 centre 20 um in from the die's southwest corner, and each bump taken as a
 16 um pad. Each SRAM is counted at 3 mW. A different bump grid needs the
 drop analysis again, and the block's share of the drop limit must be agreed
-with the SoC, since the drops of the levels add. Run ``full-w6c`` measured 2.73%
+with the SoC, since the drops of the levels add. Run ``full-w6d`` measured 2.73%
 on VDD and 2.60% on VSS with these bumps, both estimates, against the 3%
 that the block is given.
 

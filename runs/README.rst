@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something has a record beside this table. Slack is
 at placement with ideal clocks, setup at the slow corner and hold at the fast
-corner, after the placement repair, except for full-w6, full-w6b and full-w6c, whose slack
+corner, after the placement repair, except for full-w6, full-w6b, full-w6c and full-w6d, whose slack
 is the sign-off command's on extracted parasitics. Overflow is the global placer's routing
 estimate, as the share of routing tiles over capacity. Area is the design
 area with the SRAMs, and the utilization is over the core.
@@ -26,6 +26,8 @@ full-w6b       6  sign-off   +30.2     0         +1.6       0 (global  0        
                                                             route)
 full-w6c       6  sign-off   met       0         -16.5      0 (global  34,208      see record       `full-w6c <full-w6c.rst>`_
                                                  (FF)       route)     (5 rules)
+full-w6d       6  sign-off   +74.7     0         +8.7       0 (global  0 beyond    27,490 um2, 48%  `full-w6d <full-w6d.rst>`_
+                                                 (FF)       route)     stock
 cts-           6  clock      see       see       see        not        not routed  see record       `cts-structures <cts-structures.rst>`_
 structures        tree       record    record    record     estimated
 views-w6b      6  views      see       see       see        not        0           27,259 um2, 48%  `views-w6b <views-w6b.rst>`_
