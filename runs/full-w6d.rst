@@ -136,7 +136,24 @@ stands 126 um from its leaf net's driver. The layer table was fitted on
 Views
 -----
 
-VIEWS
+``make views check-views``, the end of ``make signoff`` (views from 03:30,
+read-back ended at 03:49)::
+
+   CHECK VIEWS PASS
+
+The LEF, the three Liberty models, the netlist with the SPEF and both SDC
+files, and the GDS were read back. All 54 compared arcs passed: input setup
+and hold at ``eq_valid``, ``eq_data[0]`` and ``ldpc_apr_data[0]`` agree to
+0.0 ps, and clock-to-output at ``eq_ready``, ``ldpc_ext_data[0]`` and
+``ldpc_ext_valid`` within 1.7 ps. The models have no arcs on 22 port names:
+the ``axi_*`` ports and scan chain 7, timed against ``cfg_clk``, and
+``scan_en`` and ``scan_mode``. The block's own timing in those sessions,
+from the SDC without driving cells, read worst hold +20.8 ps at SS, +13.9 ps
+at TT and +5.0 ps at FF (sign-off, with the SDC's driving cells: +8.7 ps at
+FF).
+
+``make signoff`` then ended with ``Error 2``, because the two clock-tree
+checks fail; every other own check, the views and their read-back passed.
 
 Handling
 --------
