@@ -62,9 +62,10 @@ Exit criteria of the requirements:
 
     make ci
 
-This is what CI runs. On a clean clone of commit `9adbf78` with an empty
-HOME it passed in 23 minutes (1,377 s) on 15 cores, beside the full run
-`full-w6c`. One half runs
+This is what CI runs. On clean clones with an empty HOME it passed in
+23 min 38 s (commit `038b657`, `NUM_CORES=6`, beside the full run
+`full-w6d`) and in 29 min 26 s (commit `f069090`, `NUM_CORES=4`, beside the
+sign-off command's release run). One half runs
 the model's own check (`python3 model/test_model.py`), the four-state Icarus
 simulation (`tests/fourstate/run.sh`) and the sign-off command on the lock,
 the design, the testbench, its coverage and mutants. The goals need a layout
