@@ -28,6 +28,8 @@ full-w6c       6  sign-off   met       0         -16.5      0 (global  34,208   
                                                  (FF)       route)     (5 rules)
 full-w6d       6  sign-off   +74.7     0         +8.7       0 (global  0 beyond    27,490 um2, 48%  `full-w6d <full-w6d.rst>`_
                                                  (FF)       route)     stock
+release-1.0    6  --release  +74.7     0         +8.7       see        0 beyond    27,490 um2, 48%  `release-1.0 <release-1.0.rst>`_
+                  on w6d                         (FF)       full-w6d   stock
 cts-           6  clock      see       see       see        not        not routed  see record       `cts-structures <cts-structures.rst>`_
 structures        tree       record    record    record     estimated
 views-w6b      6  views      see       see       see        not        0           27,259 um2, 48%  `views-w6b <views-w6b.rst>`_

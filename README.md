@@ -12,15 +12,16 @@ six columns (`WINDOW_COLUMNS` = 6).
 
 ## Targets and results
 
-**Signed off by the sign-off command** (`SIGNOFF PASS`, 28 checks passed) in
-run `full-w6d`: one uninterrupted `make signoff` from a clean checkout with
-an empty `build/`, whose stages ran from the files of commit `46700b8`
-(`runs/full-w6d.rst` says which commits the checkout took before the stages
-that read them). Two own checks still fail, the `clk` insertion delay and
-skew (three structures tried, and the clock-pin buffers since; see Open), so
-release 1.0 is not marked. Figures marked *est.* rest on the SRAM's
-abstract, its typical-only timing view and its power taken as 3 mW. Every
-figure below is from `full-w6d` unless it names another run.
+**Release 1.0: commit `46700b8`**, run `full-w6d` (`runs/release-1.0.rst`).
+The sign-off command passes it (`SIGNOFF PASS`, 28 checks, and 29 with
+`--release`). It came from one uninterrupted `make signoff` on a clean
+checkout with an empty `build/`, which started on `08912ab` and took
+`46700b8` before the clock-tree step (`runs/full-w6d.rst`). **One target of
+the requirements is missed**: the `clk` insertion delay and skew (own check,
+after three clock structures; see Open), so `make signoff` ends with an
+error. Figures marked *est.* rest on the SRAM's abstract, its typical-only
+timing view and its power taken as 3 mW. Every figure below is from
+`full-w6d` unless it names another run.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -126,8 +127,8 @@ block off.
   the tree. The clock-pin buffers that fixed hold and clock-pin slew add
   delay at registers that stand 126 um from their leaf net's driver
   (`runs/cts-pin-buffers.rst`). Pending row `scripts/clock_tree/clk`.
-- Release 1.0 is not marked and `signoff run --release` was not run, because
-  an own check fails.
+- Release 1.0 carries this miss: `signoff run --release` passed on
+  `full-w6d`, and the own clock-tree check fails.
 - The planned size: about 117,000 cells against the 50,000 instances that
   the requirements name.
 - The views carry no arcs for the `axi_*` ports or scan chain 7, which are
