@@ -52,6 +52,26 @@ proc write_text {path text} {
   close $channel
 }
 
+# The first and last index of a pin group in Liberty text
+proc pin_group {text name} {
+  set start [string first "pin(\"$name\") \{" $text]
+  if {$start < 0} {
+    return {}
+  }
+  set depth 0
+  for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" {incr depth}
+      "\}" {
+        if {[incr depth -1] == 0} {
+          return [list $start $index]
+        }
+      }
+    }
+  }
+  return {}
+}
+
 # ABSTRACT
 # The abstract blocks every routing layer below the supply pins, M8 included,
 # since the block's own straps fill it. The supply pin layer itself gets no
@@ -112,7 +132,41 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # TIMING MODEL
 set raw $::env(OBJECTS_DIR)/${design}_${corner}_model.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $raw
-set text [read_text $raw]
+set cfg_registers [llength [all_registers -clock cfg_clk -clock_pins]]
+set cfg_period [get_property [get_clocks cfg_clk] period]
+
+# CONFIGURATION CLOCK ARCS
+# The tool puts arcs only on the pins that a clock is defined on, so the
+# ports timed against cfg_clk get none. A second model is written with the
+# clk port added to cfg_clk's pins and cfg_clk stopped at that port. Its
+# arcs then start at the clk pin, on the rising edges on which cfg_clk
+# rises, and keep the divider and the cfg_clk tree in their figures.
+create_generated_clock -name cfg_clk -source [get_ports clk] -master_clock clk -divide_by 2 -add \
+  [concat [get_property [get_clocks cfg_clk] sources] [get_ports clk]]
+set_sense -type clock -stop_propagation -clocks [get_clocks cfg_clk] [get_ports clk]
+set_propagated_clock [get_clocks cfg_clk]
+
+set raw_cfg $::env(OBJECTS_DIR)/${design}_${corner}_cfg_model.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $raw_cfg
+
+# Same registers, same period
+set registers [llength [all_registers -clock cfg_clk -clock_pins]]
+set period [get_property [get_clocks cfg_clk] period]
+if {$registers != $cfg_registers || $period != $cfg_period} {
+  utl::error FLW 997 "cfg_clk on the clk port reaches $registers registers with a period of $period,\
+    the SDC's reaches $cfg_registers with $cfg_period"
+}
+
+# The tool writes the clock-tree arcs only for a pin with one clock, so the
+# clk pin comes from the first model.
+set text [read_text $raw_cfg]
+set clock_text [read_text $raw]
+set clock_group [pin_group $clock_text clk]
+set cfg_group [pin_group $text clk]
+if {$clock_group eq "" || $cfg_group eq ""} {
+  utl::error FLW 998 "no complete clk pin in $raw or $raw_cfg"
+}
+set text [string replace $text {*}$cfg_group [string range $clock_text {*}$clock_group]]
 
 # SUPPLY PINS AND AREA
 # The tool writes the supply ports as signal inputs and the area without its
