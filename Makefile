@@ -144,9 +144,10 @@ final: $(FINAL)
 # HAND-OFF VIEWS
 # The views are written from the final files as they stand, so make views
 # never starts the flow: run make final first. Each timing model is written
-# in a session of its own at SS, TT or FF. The SPEF serves all three corners,
-# because the kit has one set of extraction rules. The VIEWS_* settings can
-# point the scripts at another routed design.
+# in a session of its own at SS, TT or FF, from the first SDC of VIEWS_SDC.
+# The SPEF serves all three corners, because the kit has one set of
+# extraction rules. The VIEWS_* settings can point the scripts at another
+# routed design.
 VIEWS ?= $(CURDIR)/build/views/$(VARIANT)
 VIEWS_SOURCE ?= $(RESULTS)
 VIEWS_CONFIG ?= $(CURDIR)/flow/config.mk
@@ -182,13 +183,14 @@ views:
 
 # The read-back compares the models' arcs with the block's own timing on the
 # netlist, SPEF and SDC of the first mode, at the SDC's output load of 10 fF,
-# within 1 ps for input checks and 10 ps for clock-to-output. Every other
-# port must have arcs. The cfg_clk ports (the AXI interface, its reset and
-# scan chain 7) get none, because the tool relates arcs only to clocks on
-# ports, and the scan controls under case analysis get none either.
-VIEWS_CHECK_INPUTS ?= eq_valid eq_data[0] ldpc_apr_data[0]
-VIEWS_CHECK_OUTPUTS ?= ldpc_ext_valid ldpc_ext_data[0] eq_ready
-VIEWS_UNTIMED_PORTS ?= axi_* scan_en scan_mode scan_in[7] scan_out[7]
+# within 1 ps for input checks and 10 ps for clock-to-output. The compared
+# ports cover clk and cfg_clk, whose arcs start at the clk pin. Exactly the
+# listed ports have no arcs: the scan controls, which both modes hold by case
+# analysis, the low two bits of each address, which the interface ignores,
+# and bit 0 of each response, which is always 0.
+VIEWS_CHECK_INPUTS ?= eq_valid eq_data[0] ldpc_apr_data[0] axi_wdata[0] axi_arvalid scan_in[7]
+VIEWS_CHECK_OUTPUTS ?= ldpc_ext_valid ldpc_ext_data[0] eq_ready axi_rdata[0] axi_bvalid scan_out[7]
+VIEWS_UNTIMED_PORTS ?= scan_en scan_mode axi_awaddr[0] axi_awaddr[1] axi_araddr[0] axi_araddr[1] axi_bresp[0] axi_rresp[0]
 VIEWS_GDS_EMPTY ?= fakeram_256x64
 
 .PHONY: check-views

@@ -164,14 +164,11 @@ if {$part eq "liberty"} {
     }
   }
   set clock_pins [dict keys $clock_pins]
-  # A port may lack arcs only if it is listed by name or pattern.
+  # A port lacks arcs exactly if it is listed by name or pattern.
   set without {}
   set unexpected {}
+  set listed_with_arcs {}
   foreach name $signal_pins {
-    if {[dict exists $arc_pins $name]} {
-      continue
-    }
-    lappend without $name
     set listed 0
     foreach pattern $::env(HMAP_CHECK_UNTIMED_PORTS) {
       if {$name eq $pattern || [string match $pattern $name]} {
@@ -179,13 +176,21 @@ if {$part eq "liberty"} {
         break
       }
     }
+    if {[dict exists $arc_pins $name]} {
+      if {$listed} {
+        lappend listed_with_arcs $name
+      }
+      continue
+    }
+    lappend without $name
     if {!$listed} {
       lappend unexpected $name
     }
   }
-  report [expr {$arc_count > 0 && [llength $unexpected] == 0}] \
+  report [expr {$arc_count > 0 && [llength $unexpected] == 0 && [llength $listed_with_arcs] == 0}] \
     "liberty $corner: $arc_count arc sets on clock [join $clock_pins {, }], arcs on every port\
-     but [join $::env(HMAP_CHECK_UNTIMED_PORTS) {, }] (also without: [lrange $unexpected 0 4])"
+     but [join $::env(HMAP_CHECK_UNTIMED_PORTS) {, }] (also without: [lrange $unexpected 0 4],\
+     listed but with arcs: [lrange $listed_with_arcs 0 4])"
   if {[llength $without]} {
     set groups [dict create]
     foreach name $without {
@@ -294,12 +299,17 @@ if {$part eq "block"} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
   # The model carries no derates and no uncertainty, which the top adds.
+  # Clock reconvergence credit is left out too. An input delay's reference
+  # pin shares the capture register's clock path, which a launch at the top
+  # does not, and on cfg_clk the divider makes the early and late arrivals
+  # differ even without derates.
   if {$::env(HMAP_CHECK_COMPARE)} {
     unset_timing_derate
     foreach clock [all_clocks] {
       set_clock_uncertainty -setup 0 $clock
       set_clock_uncertainty -hold 0 $clock
     }
+    set ::sta_crpr_enabled 0
   }
 }
 
