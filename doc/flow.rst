@@ -441,19 +441,43 @@ driving cell on the clock port would enter every arc, and the tool adds the
 outside load to the clock-to-output tables again. The supply ports become
 ``pg_pin`` groups on the corner's voltage, and the area is the footprint.
 
+The tool relates arcs only to the pins that a clock is defined on, so a first
+model has no arcs on the ports timed against ``cfg_clk``. These are the
+``axi_*`` ports, ``axi_aresetn`` and scan chain 7 (``scan_in[7]``,
+``scan_out[7]``). The session therefore redefines ``cfg_clk`` with the
+``clk`` port as a second pin, stops it there with ``set_sense
+-stop_propagation``, and writes a second model. The tool ignores the SDC's
+port delays when it writes a model, so only the clock definition matters.
+The ``cfg_clk`` arcs of the second model start at the ``clk`` pin on its
+rising edge, and their figures contain the ``clk`` path to the divider flop,
+the flop and the ``cfg_clk`` tree, as in the block's own timing. The session
+stops if the redefined clock reaches other registers or has another period.
+The tool writes the ``clk`` pin's clock-tree arcs only for a port with one
+clock, so that pin's group is taken from the first model. The arcs hold on
+the ``clk`` edges on which ``cfg_clk`` rises, and the integration notes say
+how the top times them.
+
 The kit has one set of extraction rules, so there is one SPEF for all three
 corners. The hand-off SDC files are the specification's, not the flow's
 ``6_final.sdc``, which carries the flow-only SRAM hold uncertainty. Both
 files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so that file
 must be installed where they are read.
 
+There is no model of the shift mode. Its port paths are those of the
+functional mode, since ``func.sdc`` keeps the scan inputs' checks at the
+scan flops and times every ``scan_out[i]``. A model written from
+``shift.sdc`` would also lose most of them. With ``scan_en`` held high,
+OpenSTA disables the kit clock gate's unconditioned ``CLK`` to ``GCLK`` arc,
+because a conditional arc then applies, and the conditional arcs carry only
+the falling edge. Registers behind a clock gate then see no rising clock in
+that mode (``runs/views-cfg-arcs.rst``, Shift mode).
+
 Note the following limits of the models:
 
-* arcs are related only to clocks on ports, so the ports timed against
-  ``cfg_clk`` inside the block have none. These are the ``axi_*`` ports,
-  ``axi_aresetn`` and scan chain 7 (``scan_in[7]``, ``scan_out[7]``), and
-  they are timed at the top on the netlist and SPEF. The scan controls under
-  case analysis have no arcs either;
+* ``scan_en`` and ``scan_mode`` have no arcs, because both modes hold them by
+  case analysis. Neither have ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``,
+  which the interface ignores, and ``axi_bresp[0]`` and ``axi_rresp[0]``,
+  which are always 0;
 * clock-to-output arcs carry the latest arrival only, so a hold check at the
   top sees no earlier path to the same output;
 * the models and every figure that rests on them use the SRAM's typical
@@ -463,25 +487,39 @@ Note the following limits of the models:
 uses and prints PASS or FAIL lines. OpenROAD reads the LEF beside the final
 database and checks size, pins, edges, supply pins and obstruction layers.
 OpenSTA reads each model (library, cell, pins, ``pg_pin`` groups, the
-corner's nominal voltage and temperature, arcs on every port apart from
-``VIEWS_UNTIMED_PORTS``) and times it in a wrapper netlist. OpenSTA also
-reads the netlist with the SPEF and each SDC. KLayout reads the GDS and
-checks the top cell and its box against the die.
+corner's nominal voltage and temperature, and arcs on every port except
+exactly those of ``VIEWS_UNTIMED_PORTS``) and times it in a wrapper netlist.
+OpenSTA also reads the netlist with the SPEF and each SDC. KLayout reads the
+GDS and checks the top cell and its box against the die.
 
-The check then compares the models' arcs with the block's own timing at the
-same corner, without derates, uncertainty and driving cells, which the top
-adds. Setup and hold at the ``eq_*`` and ``ldpc_apr_*`` inputs must agree
-within 1 ps, since both sides come from the same delay calculation.
-Clock-to-output at ``ldpc_ext_valid``, ``ldpc_ext_data[0]`` and ``eq_ready``
-must agree within 10 ps at the SDC's load of 10 fF, because the model lumps
-the output net and leaves out the resistance of the block's own wire to the
-pin. A missing or unreadable view, a session that stops or runs past an hour,
-a value that cannot be read and a difference over the tolerance each fail the
-check.
+The check then compares the models' arcs with the block's own timing in the
+functional mode at the same corner, without derates, uncertainty, driving
+cells and clock reconvergence credit, which the top does not share. The
+compared ports are listed in ``VIEWS_CHECK_INPUTS`` and
+``VIEWS_CHECK_OUTPUTS``:
 
-On the final database of run ``full-w6b`` the check passed. The input checks
-agreed to 0.1 ps at every corner, and the models' clock-to-output lay 0.5 to
-1.7 ps under the block's own. The check took about 8 minutes on 4 threads. It was
-seen to fail on a copy of the views with the LEF cut short (read, end and
-macro checks) and with the FF model renamed as TT (nominal conditions and
-every TT comparison, by 1.1 to 87.6 ps).
+==============  ===========  ===========================================================
+interface       clock        compared ports
+==============  ===========  ===========================================================
+equalizer       ``clk``      ``eq_valid``, ``eq_data[0]``, ``eq_ready``
+LDPC            ``clk``      ``ldpc_apr_data[0]``, ``ldpc_ext_valid``, ``ldpc_ext_data[0]``
+AXI4-Lite       ``cfg_clk``  ``axi_wdata[0]``, ``axi_arvalid``, ``axi_rdata[0]``, ``axi_bvalid``
+scan chain 7    ``cfg_clk``  ``scan_in[7]``, ``scan_out[7]``
+==============  ===========  ===========================================================
+
+Setup and hold at the inputs must agree within 1 ps, since both sides come
+from the same delay calculation. Clock-to-output must agree within 10 ps at
+the SDC's load of 10 fF, because the model lumps the output net and leaves
+out the resistance of the block's own wire to the pin. A missing or
+unreadable view, a session that stops or runs past an hour, a value that
+cannot be read and a difference over the tolerance each fail the check.
+
+On the final database of run ``full-w6b`` the check passed in its earlier
+form, with the ``clk`` ports only. The input checks agreed to 0.1 ps at every
+corner, and the models' clock-to-output lay 0.5 to 1.7 ps under the block's
+own. The check took about 8 minutes on 4 threads. It was seen to fail on a
+copy of the views with the LEF cut short (read, end and macro checks) and
+with the FF model renamed as TT (nominal conditions and every TT comparison,
+by 1.1 to 87.6 ps). The present form, with the ``cfg_clk`` ports, has run
+only on a development database of the placed design
+(``runs/views-cfg-arcs.rst``).

@@ -81,6 +81,12 @@ The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, with
 test. The configuration domain shifts on ``cfg_clk`` at half the shift clock
 and has its own chain.
 
+Both modes hold ``scan_en`` and ``scan_mode`` by case analysis, low in the
+functional mode and high in shift, so neither is timed and the models have
+no arcs on them. The tester must settle both before the first shift edge.
+The block's constraints have no capture mode, so the change of ``scan_en``
+between shift and capture is not timed either.
+
 Views
 -----
 
@@ -89,9 +95,40 @@ an abstract LEF (pins on their edges, obstructions on M1 to M8, supply pins
 on the M9 straps), a Liberty model at each of SS, TT and FF, the netlist,
 one SPEF for all corners (the kit has one set of extraction rules) and the
 SDC of each mode. Their contents and limits are in the Hornachos-MAP flow
-notes, section Hand-off views. The ``axi_*`` ports and scan chain 7 have no
-arcs in the models, since they are timed against ``cfg_clk``, which the
-block makes inside; the top times them on the netlist and SPEF.
+notes, section Hand-off views.
+
+Every arc of the models starts at the rising edge of the ``clk`` pin. The
+ports that the block times against ``cfg_clk`` have their arcs there too:
+the ``axi_*`` ports, ``axi_aresetn`` and scan chain 7. Their figures include
+the divider flop and the ``cfg_clk`` tree, and they hold only on the ``clk``
+edges on which ``cfg_clk`` rises. ``cfg_clk`` is ``clk_phase`` two ``clk``
+edges later, so with ``clk_phase`` taken from the SoC's divider as above,
+these are the edges on which the AXI master clock rises.
+
+The top must keep that phase and time these ports over two ``clk`` cycles
+for setup and at the launch edge for hold. With the master clock ``axi_clk``,
+divided by 2 from the spine clock, and the block ``u_map``:
+
+.. code-block:: tcl
+
+   set cfg_inputs [get_pins -filter "direction == input" {u_map/axi_* u_map/scan_in[7]}]
+   set cfg_outputs [get_pins -filter "direction == output" {u_map/axi_* u_map/scan_out[7]}]
+   set_multicycle_path 2 -setup -end -from [get_clocks axi_clk] -to $cfg_inputs
+   set_multicycle_path 1 -hold -end -from [get_clocks axi_clk] -to $cfg_inputs
+   set_multicycle_path 2 -setup -start -through $cfg_outputs -to [get_clocks axi_clk]
+   set_multicycle_path 1 -hold -start -through $cfg_outputs -to [get_clocks axi_clk]
+
+Without them the top checks setup one ``clk`` cycle early and lets the
+outputs launch on edges on which ``cfg_clk`` does not rise.
+
+The models are written from the functional constraints, and they also serve
+scan shift, with the shift clock on ``clk``. The scan ports' paths are the
+same in both modes, and the functional constraints time every scan input
+and output. In shift the SoC's divided shift clock takes the place of
+``axi_clk`` for scan chain 7, with the same multicycle paths.
+``scan_en`` and ``scan_mode`` have no arcs (see Scan), and neither have
+``axi_awaddr[1:0]``, ``axi_araddr[1:0]``, ``axi_bresp[0]`` and
+``axi_rresp[0]``, which the block ignores or ties to 0.
 
 Power
 -----

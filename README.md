@@ -131,5 +131,11 @@ block off.
   `full-w6d`, and the own clock-tree check fails.
 - The planned size: about 117,000 cells against the 50,000 instances that
   the requirements name.
-- The views carry no arcs for the `axi_*` ports or scan chain 7, which are
-  timed against `cfg_clk`, a clock that the block makes inside.
+- Release 1.0's views carry no arcs for the `axi_*` ports or scan chain 7,
+  which are timed against `cfg_clk`, a clock that the block makes inside.
+  `flow/views.tcl` now gives them arcs at the `clk` pin, and the read-back
+  compares them with the block's own timing, so far only on a development
+  database of the placed design (`runs/views-cfg-arcs.rst`).
+- In the shift mode, OpenSTA lets no rising clock edge through the kit's
+  clock gates while `scan_en` is held high, so registers behind a gate are
+  not timed in that mode (`runs/views-cfg-arcs.rst`).
