@@ -34,6 +34,8 @@ cts-           6  clock      see       see       see        not        not route
 structures        tree       record    record    record     estimated
 views-w6b      6  views      see       see       see        not        0           27,259 um2, 48%  `views-w6b <views-w6b.rst>`_
                              record    record    record     estimated
+views-cfg-     6  views on   see       see       see        not        not routed  see record       `views-cfg-arcs <views-cfg-arcs.rst>`_
+arcs              placed db  record    record    record     estimated
 pdn-vias       6  floorplan  not       not       not        not        grid only   not placed       `pdn-vias <pdn-vias.rst>`_
                   routed db  timed     timed     timed      estimated
 eco-trials     6  ECO on     +21.5     0         see        not        0 router    see record       `eco-trials <eco-trials.rst>`_
