@@ -106,10 +106,11 @@ tool disables an arc without a condition once a conditional arc applies.
 Registers behind a clock gate then get no rising clock edge in shift. On the
 stand-in from ``3_place.odb``, ``check_setup -unconstrained_endpoints``
 found 26,536 unconstrained endpoints with ``shift.sdc`` and none with
-``func.sdc``. The sign-off command times shift with the same tool and
-constraints, so its shift figures are probably missing most register paths
-as well. Neither a routed database nor the sign-off command's own reports
-were checked for this.
+``func.sdc``. The flow's own shift timing therefore leaves those registers
+out. The sign-off command's manual states that it times registers behind a
+clock gate whose enable is held at 1, so its shift figures should include
+them. Its shift reports were not read for this, and no routed database was
+checked.
 
 Use at the top
 --------------

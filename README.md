@@ -137,5 +137,7 @@ block off.
   compares them with the block's own timing, so far only on a development
   database of the placed design (`runs/views-cfg-arcs.rst`).
 - In the shift mode, OpenSTA lets no rising clock edge through the kit's
-  clock gates while `scan_en` is held high, so registers behind a gate are
-  not timed in that mode (`runs/views-cfg-arcs.rst`).
+  clock gates while `scan_en` is held high, so the flow's own timing and
+  repairs leave the registers behind a gate out of that mode
+  (`runs/views-cfg-arcs.rst`). The sign-off command times them, by its
+  manual; its shift reports were not read for this.
