@@ -68,7 +68,7 @@ $(STAMPS)/place-repair: $(STAMPS)/place flow/place_repair.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(STAMPS)/cts: $(STAMPS)/place-repair flow/clock.mk flow/clock_tree.tcl flow/post_cts.tcl flow/balance_trees.tcl \
-  flow/sram_clock_level.tcl flow/sram_hold_margin.tcl flow/clock_pin_buffers.tcl FORCE
+  flow/gate_clones.tcl flow/leaf_reach.tcl flow/sram_hold_margin.tcl flow/clock_pin_buffers.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(STAMPS)/global-route: $(STAMPS)/cts flow/route.mk flow/global_route.tcl FORCE

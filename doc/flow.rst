@@ -69,8 +69,9 @@ floorplan       ``parasitics.tcl``, ``layer_rc.tcl``, ``outline.tcl``, ``scan_sw
                 ``macros.tcl``, ``taps.tcl``, ``pdn.tcl``
 place           ``pins.tcl``, ``scan_stitch.tcl``, ``supplies.tcl``
 place-repair    ``place_repair.tcl``
-cts             ``clock.mk``, ``clock_tree.tcl``, ``post_cts.tcl``, ``balance_trees.tcl``,
-                ``sram_clock_level.tcl``, ``sram_hold_margin.tcl``
+cts             ``clock.mk``, ``clock_tree.tcl``, ``gate_clones.tcl``, ``post_cts.tcl``,
+                ``leaf_reach.tcl``, ``balance_trees.tcl``, ``sram_hold_margin.tcl``,
+                ``clock_pin_buffers.tcl``
 global-route    ``route.mk``, ``global_route.tcl``
 eco             ``eco.tcl``
 final           ``final_report.tcl``, ``final_timing.tcl``
@@ -312,13 +313,24 @@ hook reads is written with ``::``.
      - ``flow/clock.mk``
      - SRAMs as block masters, gates by master, the divider by name, the
        generated clock's source by query
+   * - ``gate_clones.tcl``
+     - splits each ``clk`` gate whose registers spread over more than one
+       region into clones, one a region, each at the centre of its registers,
+       and gives the SRAMs a clone of their gate of their own
+     - ``HMAP_GATE_REGION``, ``HMAP_GATE_REGION_MIN``
+     - gates by master, their loads by connection, SRAMs as block masters
    * - ``POST_CTS_TCL``, ``post_cts.tcl``
-     - releases the trunk, hangs the SRAM clocks on the register tree, reads
+     - releases the trunk, moves stray registers to a near leaf, reads
        ``func.sdc`` again with the tree built, buffers slow register clock
        pins, and repairs to the clock-tree target
-     - ``HMAP_CTS_SETUP_MARGIN``, ``HMAP_SRAM_CLOCK_BUFFER``,
-       ``HMAP_CTS_CLOCK_PIN_SLEW``
+     - ``HMAP_CTS_SETUP_MARGIN``, ``HMAP_CTS_CLOCK_PIN_SLEW``
      - nets and taps kept by the pre-tree hook in ``::`` variables
+   * - ``leaf_reach.tcl``
+     - moves each register of a gated tree that hangs on a branch net, or
+       lies farther than the reach from its leaf driver, to the nearest leaf
+       buffer of the same tree within the reach
+     - ``HMAP_LEAF_REACH``
+     - trees from each gate's output through ``BUF*`` cells
    * - ``clock_pin_buffers.tcl``
      - groups the register clock pins over a slew limit on one net by place
        (within 20 um) and gives each group an SLVT ``BUFx12`` at its centre;
@@ -327,13 +339,12 @@ hook reads is written with ``::``.
      - ``HMAP_CLOCK_PIN_BUFFER``, ``HMAP_CLOCK_PIN_GROUP``, the limit
      - register clock pins by ``all_registers``; the trunk's nets and
        dont_touch nets are skipped
-   * - ``balance_trees.tcl``, ``sram_clock_level.tcl``
+   * - ``balance_trees.tcl``
      - with the spine, delay each early tree by a chain of buffers ahead of
-       its root, and feed a late SRAM clock from a higher tree level
-     - ``HMAP_BALANCE_TOLERANCE``, ``HMAP_BALANCE_ROUNDS``,
-       ``HMAP_SRAM_CLOCK_LATE``
-     - tree roots kept by the pre-tree hook; registers below a net through
-       the tree's buffers
+       its root, the SRAM branch among them
+     - ``HMAP_BALANCE_TOLERANCE``, ``HMAP_BALANCE_ROUNDS``
+     - tree roots kept by the pre-tree hook; register and SRAM clock pins
+       (``all_registers``) below a net through the tree's buffers
    * - ``sram_hold_margin.tcl``
      - flow-only hold uncertainty of 23 ps at the SRAM clock pins, read by
        the tree repair and the ECO
@@ -372,17 +383,22 @@ and ``flow/layout_image.py`` are reports and checks, not hooks.
 Clock tree
 ^^^^^^^^^^
 
-The tree's structure is being changed, so we describe it here only as the
-files stand. Its settings are in ``flow/clock.mk``. Before the tree is built
-the SRAM clock pins and the divider are taken off the clock net, the clock
-gates are made SLVT and placed, and a trunk of SLVT buffers on a wide rule
-carries the clock from the southwest pin to the logic band between the SRAM
-rows. With ``HMAP_UPPER_TREE = spine`` one large SLVT buffer at the band's
-centre drives every gate, and the tree builder builds only the nets below
-the gates. After the tree the divider is joined at the trunk's end, each SRAM
-gets a buffer fed from a leaf near its pin, register clock pins over 40 ps
-at SS get a buffer for each group of them, the trees below the spine are balanced by
-buffer chains, and setup and hold are repaired. The plan is in
+Its settings are in ``flow/clock.mk``. Before the tree is built the SRAM
+clock pins and the divider are taken off the clock net, and the clock gates
+are made SLVT and placed at the centres of their registers. A gate whose
+registers spread over more than ``HMAP_GATE_REGION`` is split into clones
+by region, and the SRAMs take clones of their own gate, so their trees are
+branches of their own (``flow/gate_clones.tcl``). A trunk of SLVT buffers on
+a wide rule carries the clock from the southwest pin to the logic band
+between the SRAM rows. With ``HMAP_UPPER_TREE = spine`` one large SLVT
+buffer at the band's centre drives a buffer for each square of
+``HMAP_SPINE_REGION``, and each of those drives the gates in its square.
+The tree builder builds only the nets below the gates. After the tree the
+divider is joined at the trunk's end, registers left on a branch net or far
+from their leaf driver move to a near leaf of their gate
+(``flow/leaf_reach.tcl``), register clock pins still over 40 ps at SS get a
+buffer for each group of them, the trees are balanced by buffer chains at
+their gates, and setup and hold are repaired. The plan is in
 the Hornachos-MAP specification, section Clock tree.
 
 ECO

@@ -5,17 +5,21 @@ if {$::hmap_chain_master eq "NULL"} {
 }
 
 # TREE SINKS
-# The registers below a net, through the tree's buffers. SRAM clock pins are
-# left out of the mean, since each has a buffer of its own.
+# The register and SRAM clock pins below a net, through the tree's buffers.
+# The builder's dummy loads are left out.
+set ::hmap_sink_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set ::hmap_sink_pins [get_full_name $pin] 1
+}
+
 proc tree_clock_pins {net} {
   set pins {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
     set cell [get_cells -of_objects $pin]
-    set reference [get_property $cell ref_name]
-    if {[string match BUF* $reference]} {
+    if {[string match BUF* [get_property $cell ref_name]]} {
       set output [get_pins -of_objects $cell -filter "direction==output"]
       lappend pins {*}[tree_clock_pins [get_nets -of_objects $output]]
-    } elseif {![string match fakeram* $reference]} {
+    } elseif {[dict exists $::hmap_sink_pins [get_full_name $pin]]} {
       lappend pins $pin
     }
   }
@@ -74,10 +78,11 @@ set tolerance $::env(HMAP_BALANCE_TOLERANCE)
 
 # CHAINS
 # The target is the latest tree's mean before any chain, since each chain
-# also changes the spine's load and a moving target would be chased. Every
-# early tree gets one buffer a round and the arrivals are estimated again.
-# A tree takes another buffer only while it is short of the target by more
-# than half of its own last stage.
+# also changes the load of the net above and a moving target is chased (in a
+# trial with the regions' buffers, up to 411 ps with 250 chain buffers).
+# Every early tree gets one buffer a round and the arrivals are estimated
+# again. A tree takes another buffer only while it is short of the target by
+# more than half of its own last stage.
 set before [measure_trees]
 set target [tcl::mathfunc::max {*}$before]
 set means $before
@@ -107,6 +112,10 @@ for {set round 0} {$round < $::env(HMAP_BALANCE_ROUNDS)} {incr round} {
     [expr {$round + 1}] [llength [lsearch -all $added 1]] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
 }
 set after $means
+set spread [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}]
+if {$spread > 2 * $tolerance} {
+  utl::warn FLW 978 [format "clock tree: tree means still %.1f ps apart after %d rounds" $spread $round]
+}
 
 foreach root $::hmap_tree_roots mean $before final $after {
   utl::info FLW 976 [format "clock tree: %-60s %5d registers, mean arrival %.1f ps, %.1f ps after balancing" \

@@ -3,17 +3,28 @@ export PRE_CTS_TCL  = $(HMAP_FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(HMAP_FLOW_DIR)/post_cts.tcl
 
 # TRUNK
-export HMAP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export HMAP_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
 export HMAP_TRUNK_LAYERS = M6 M7
 
 # TREE
 # CTS_ARGS replaces the flow's own arguments, so every one of them is given.
 # Every clock buffer and clock gate is SLVT.
 export HMAP_CLOCK_WIRE_LAYER = M5
-export HMAP_GATE_PLACEMENT ?= registers
+# The gates are swapped to ICGx4, whose stronger output drives the first
+# buffer of their trees (runs/cts-regions.rst).
+export HMAP_GATE_CELL ?= ICGx4_ASAP7_75t_SL
 export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
-export HMAP_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
+export HMAP_LEAF_REACH ?= 40
+
+# GATE CLONES
+# Sizes in um. Regions of 70 um made 55 gates, and their trees started
+# earlier than the regions' buffers could feed them evenly
+# (runs/cts-regions.rst).
+export HMAP_GATE_REGION ?= 100
+export HMAP_GATE_REGION_MIN ?= 40
+export HMAP_GATE_ISOLATION ?= 100
+export HMAP_SRAM_REGION ?= 100
 
 # CLOCK PIN BUFFERS
 # After the tree, a register clock pin over 40 ps at the slow corner in the
@@ -44,11 +55,15 @@ export HMAP_SRAM_HOLD_UNCERTAINTY = 23
 
 # SPINE
 # HMAP_UPPER_TREE = spine drives the gates from one buffer at the band's
-# centre, and builder leaves the tree builder every level.
+# centre through a buffer for each square of HMAP_SPINE_REGION um, and
+# builder leaves the tree builder every level. An empty HMAP_SPINE_BUFFER
+# hangs the regions' buffers on the trunk's end, which was 40 ps later in
+# trial n2.
 export HMAP_UPPER_TREE ?= spine
-export HMAP_SPINE_BUFFER = BUFx24_ASAP7_75t_SL
+export HMAP_SPINE_BUFFER ?= BUFx24_ASAP7_75t_SL
+export HMAP_REGION_BUFFER ?= BUFx16f_ASAP7_75t_SL
+export HMAP_SPINE_REGION ?= 100
 export HMAP_FREE_BUFFER = BUFx4_ASAP7_75t_SL
 export HMAP_CHAIN_BUFFER = BUFx2_ASAP7_75t_SL
 export HMAP_BALANCE_TOLERANCE = 5
-export HMAP_SRAM_CLOCK_LATE = 15
 export HMAP_BALANCE_ROUNDS = 8

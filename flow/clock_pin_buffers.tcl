@@ -4,7 +4,7 @@
 # slew, in the timing that is loaded, gets an SLVT buffer of its own. The
 # slow pins of one clock net are grouped by place: a pin joins the first
 # group whose first pin lies within HMAP_CLOCK_PIN_GROUP um (Manhattan), and
-# each group gets one buffer at its centre, which then drives it. One buffer
+# each group gets one buffer at the centre of its pins, which then drives it. One buffer
 # for a whole net stood between groups far apart in a trial on run
 # full-w6c's placement and left both at the end of long wires (402.9 ps of
 # insertion, 45 ps later than without it). Nets that are dont_touch or
@@ -12,6 +12,11 @@
 # are PLACED at the centre and legalized by the caller's detailed_placement.
 #
 # Returns the list of buffered clock pins (OpenSTA pins).
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc hmap_buffer_clock_pins {limit master_name prefix {skip_nets {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -37,7 +42,7 @@ proc hmap_buffer_clock_pins {limit master_name prefix {skip_nets {}}} {
     set seeds {}
     set members [dict create]
     foreach pin $pins {
-      lassign [[$pin getInst] getLocation] x y
+      lassign [pin_centre $pin] x y
       set found -1
       for {set k 0} {$k < [llength $seeds]} {incr k} {
         lassign [lindex $seeds $k] seed_x seed_y
@@ -66,7 +71,7 @@ proc hmap_buffer_clock_pins {limit master_name prefix {skip_nets {}}} {
     set x 0
     set y 0
     foreach pin $pins {
-      lassign [[$pin getInst] getLocation] pin_x pin_y
+      lassign [pin_centre $pin] pin_x pin_y
       set x [expr {$x + $pin_x}]
       set y [expr {$y + $pin_y}]
     }

@@ -53,22 +53,19 @@ foreach sram $srams {
 }
 
 # CLOCK GATES
-# Every gate is SLVT, like the buffers around it. With
-# HMAP_GATE_PLACEMENT = registers each gate stands at the centre of its
-# registers; with root the gates stand in a row beside the trunk's end, so
-# that every gated tree starts where the free tree starts.
-set gate_placement $::env(HMAP_GATE_PLACEMENT)
+# Every gate is SLVT, like the buffers around it, and stands at the centre
+# of its registers.
 set gates {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![string match ICG* $master_name]} {
     continue
   }
-  set slvt [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} $master_name _ASAP7_75t_SL]]
-  if {$slvt eq "NULL"} {
-    utl::error FLW 969 "no SLVT twin of $master_name"
+  set gate_master [[ord::get_db] findMaster $::env(HMAP_GATE_CELL)]
+  if {$gate_master eq "NULL"} {
+    utl::error FLW 969 "clock gate $::env(HMAP_GATE_CELL) not found"
   }
-  $inst swapMaster $slvt
+  $inst swapMaster $gate_master
   lappend gates $inst
 }
 set moved 0
@@ -89,7 +86,7 @@ foreach inst $gates {
       set north [expr {max($north, [$box yMax])}]
     }
   }
-  if {$west eq "" || ($gate_placement eq "root" && [[$inst findITerm CLK] getNet] eq [[$block findBTerm clk] getNet])} {
+  if {$west eq ""} {
     continue
   }
   set master [$inst getMaster]
@@ -99,6 +96,8 @@ foreach inst $gates {
   incr moved
 }
 utl::info FLW 963 "clock tree: [llength $gates] clock gates made SLVT, $moved moved to the centres of their registers"
+
+source $::env(HMAP_FLOW_DIR)/gate_clones.tcl
 
 # CLOCK PORT AND TAP
 # The divider takes the clock at the end of the trunk, ahead of the tree, so
@@ -142,17 +141,6 @@ foreach name $divider_cells {
   $inst setLocation [expr {$band_x + $offset}] [expr {$trunk_y + 2 * [[$inst getMaster] getHeight]}]
   $inst setPlacementStatus PLACED
   set offset [expr {$offset + [[$inst getMaster] getWidth]}]
-}
-if {$gate_placement eq "root"} {
-  set offset 0
-  foreach inst $gates {
-    if {[[$inst findITerm CLK] getNet] ne $port_net} {
-      continue
-    }
-    $inst setLocation [expr {$band_x + $offset}] $band_y
-    $inst setPlacementStatus PLACED
-    set offset [expr {$offset + [[$inst getMaster] getWidth]}]
-  }
 }
 utl::info FLW 964 "clock tree: [llength $::hmap_taps] tap ahead of the trunk: [join [lsort [lmap tap $::hmap_taps {lindex $tap 0}]] {, }]"
 
@@ -226,18 +214,28 @@ utl::info FLW 966 [format "clock tree: trunk buffers %s at x = %.2f and %.2f um,
 # and post_cts.tcl balances those trees at their roots.
 set ::hmap_tree_roots {}
 if {$::env(HMAP_UPPER_TREE) eq "spine"} {
-  set spine_master [[ord::get_db] findMaster $::env(HMAP_SPINE_BUFFER)]
   set free_master [[ord::get_db] findMaster $::env(HMAP_FREE_BUFFER)]
-  if {$spine_master eq "NULL" || $free_master eq "NULL"} {
-    utl::error FLW 973 "spine buffers $::env(HMAP_SPINE_BUFFER) and $::env(HMAP_FREE_BUFFER) not found"
+  if {$free_master eq "NULL"} {
+    utl::error FLW 973 "free buffer $::env(HMAP_FREE_BUFFER) not found"
   }
-  set spine_buffer [odb::dbInst_create $block $spine_master clock_spine_buffer]
-  set spine_net [odb::dbNet_create $block clock_spine]
-  $spine_net setSigType CLOCK
-  $spine_buffer setLocation [expr {$band_x - [$spine_master getWidth] / 2}] $band_y
-  $spine_buffer setPlacementStatus PLACED
-  [$spine_buffer findITerm A] connect $input_net
-  [$spine_buffer findITerm Y] connect $spine_net
+
+  # With no spine buffer named, the trunk's end net is the spine.
+  set spine_buffer ""
+  set spine_net $input_net
+  if {$::env(HMAP_SPINE_BUFFER) ne ""} {
+    set spine_master [[ord::get_db] findMaster $::env(HMAP_SPINE_BUFFER)]
+    if {$spine_master eq "NULL"} {
+      utl::error FLW 957 "spine buffer $::env(HMAP_SPINE_BUFFER) not found"
+    }
+    set spine_buffer [odb::dbInst_create $block $spine_master clock_spine_buffer]
+    set spine_net [odb::dbNet_create $block clock_spine]
+    $spine_net setSigType CLOCK
+    $spine_buffer setLocation [expr {$band_x - [$spine_master getWidth] / 2}] $band_y
+    $spine_buffer setPlacementStatus PLACED
+    [$spine_buffer findITerm A] connect $input_net
+    [$spine_buffer findITerm Y] connect $spine_net
+    lappend ::hmap_trunk_nets clock_spine
+  }
 
   set free_loads {}
   set free_x 0
@@ -269,7 +267,37 @@ if {$::env(HMAP_UPPER_TREE) eq "spine"} {
     $iterm connect $free_net
   }
   lappend ::hmap_tree_roots [list clock_free_buffer A]
-  lappend ::hmap_trunk_nets clock_spine
+
+  # REGION BUFFERS
+  # With many gates on one net the spine's wire grows long, so the gates of
+  # each square of HMAP_SPINE_REGION take the spine through a buffer at
+  # their centre.
+  set region_master [[ord::get_db] findMaster $::env(HMAP_REGION_BUFFER)]
+  set gate_pins {}
+  foreach iterm [$spine_net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_pins $iterm
+    }
+  }
+  set groups {}
+  if {$::env(HMAP_SPINE_REGION) > 0} {
+    set groups [region_groups $gate_pins [expr {round($::env(HMAP_SPINE_REGION) * $units)}] 1 0]
+  }
+  set index 0
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $region_master clock_region_buffer_[incr index]]
+    set region_net [odb::dbNet_create $block clock_region_$index]
+    $region_net setSigType CLOCK
+    [$buffer findITerm A] connect $spine_net
+    [$buffer findITerm Y] connect $region_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $region_net
+    }
+    place_at_centre $buffer $group
+    lappend ::hmap_trunk_nets clock_region_$index
+  }
+  utl::info FLW 956 "clock tree: [llength $gate_pins] gates on $index region buffers"
   source $::env(HMAP_FLOW_DIR)/supplies.tcl
 
   # The cfg_clk nets are listed as well, since the builder leaves every
@@ -297,9 +325,9 @@ if {$::env(HMAP_UPPER_TREE) eq "spine"} {
     }
   }
   set ::env(CTS_ARGS) [linsert $::env(CTS_ARGS) end -clk_nets [join $tree_nets " "]]
-  utl::info FLW 974 [format "clock tree: spine %s at (%.2f, %.2f) um to %d gates, %d free registers on %s, %d nets for the tree builder" \
-    [$spine_master getName] [expr {double($band_x) / $units}] [expr {double($band_y) / $units}] \
-    [expr {[llength $::hmap_tree_roots] - 1}] [llength $free_loads] [$free_master getName] [llength $tree_nets]]
+  utl::info FLW 974 [format "clock tree: spine %s to %d gates, %d free registers on %s, %d nets for the tree builder" \
+    [$spine_net getName] [expr {[llength $::hmap_tree_roots] - 1}] [llength $free_loads] [$free_master getName] \
+    [llength $tree_nets]]
 }
 
 # TRUNK RULE
