@@ -355,3 +355,114 @@ time correctly, with 144.3 ps of hold slack from ``clk`` to ``cfg_clk``.
 Paths between two trees get only 15.5 ps of reconvergence credit, since
 their common path ends at the spine buffer. Hold started at -106.1 ps after
 the tree and took 4,266 buffers to reach +8.6 ps at FF.
+
+Review of the regional clock structure
+--------------------------------------
+
+The regional structure (gate clones, SRAM branches, the leaf move) was read
+against the requirements on the clock-tree databases of the trials ``c70``
+and ``c140`` (``runs/cts-regions.rst``), before any full run, in a review
+kept separate from its design. Figures are OpenSTA's at SS with the placement
+estimate, as in the clock-tree check, and at FF where named. The fixes were
+then tried at the clock-tree step on the same placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - One ``BUFx24`` drives every clone and chain head. In ``c70`` its 43
+       loads span x = 23.5 to 278.7 um with 119 fF of wire, and reach their
+       gates at 158.6 to 249.0 ps with up to 365 ps of slew. Every tree
+       ends at 400 to 440 ps.
+     - high
+     - The spine drives one ``BUFx16f`` for each 100 um square of gates, and
+       each of those drives the gates in its square.
+     - trials ``r70`` to ``f100``: the latest tree mean before balancing
+       fell from 424.7 ps (``c70``) to 352.2 ps (``f100``). The stage still
+       costs about 65 ps, which is open
+   * - D2
+     - The balance target is the latest mean before any chain. In ``c70`` it
+       was a tree at the far end of the spine (424.7 ps), 243 chain buffers
+       followed, and the means ended 33.5 ps apart with no warning. The
+       means also counted the builder's dummy loads.
+     - high
+     - The means count only the clock pins that ``all_registers`` gives,
+       and the step warns when the means end more than twice the tolerance
+       apart. A target taken anew each round was tried and chased its own
+       chains (``g70x4``, 250 chain buffers, means up to 411.4 ps), so the
+       fixed target stays. No cap at the budget was added.
+     - trials ``g70x4`` and ``m0``; open for the cap
+   * - D3
+     - The SRAM clone stands at the centre of 16 clock pins over 260 by
+       152 um. The clock-pin buffers then treat the SRAM pins as register
+       pins and place each buffer at the macro's origin, so the SRAM clocks
+       spread over 91.9 ps by themselves (``c70``).
+     - high
+     - The SRAMs are split by region into clones of their own, and the
+       clock-pin buffers are placed at the centre of their pins.
+     - trials ``r70`` on (four SRAM clones); ``f100``: the SRAMs are no
+       longer the earliest or the latest sinks
+   * - D4
+     - Hold at an SRAM input fails at FF in ``c70``: ``u_packing.extrinsic_enable[2]``
+       to ``u_extrinsic_ram2.u_macro/ce_in`` at -27.0 ps, since the SRAM
+       clock came 88 ps late through a pin buffer. ``c140`` took 2,100 hold
+       buffers.
+     - high
+     - Follows D3.
+     - the step's hold repair in ``f100`` (822 hold buffers, hold +9.2 ps
+       with the flow's margins); FF hold of a full run, not yet run
+   * - D5
+     - In ``c70`` the ``clk`` mean (425.3 ps) is later than the ``cfg_clk``
+       mean (376.6 ps), and two ``cfg_clk`` to ``clk`` paths miss hold by
+       up to 17.5 ps at FF. The ``cfg_clk`` trees are not balanced against
+       ``clk``.
+     - medium
+     - None yet. In ``f100`` the ``clk`` mean is 353.6 ps, below the
+       ``cfg_clk`` mean.
+     - open; FF hold of a full run
+   * - D6
+     - Isolated registers are the latest sinks. ``column[2].delay.metrics[281]``
+       arrives at 485.4 ps in ``c70``, 138 um from its leaf driver, because
+       its sparse region was merged by grid distance and the leaf move
+       looked only within one clone's tree.
+     - medium
+     - The leaf move looks at the leaves of every clone of the gate, and a
+       sparse region's registers join the nearest full region by distance.
+       A clone for a sparse region far from every full one was tried
+       (``HMAP_GATE_ISOLATION``).
+     - trials ``f100`` and ``m2``; the register still stands alone
+   * - D7
+     - Regions of 40 to 52 registers each take a gate load and a chain of up
+       to 7 buffers, all unshared clock path.
+     - low
+     - None. ``HMAP_GATE_REGION_MIN`` stays 40.
+     - open; chain counts in the step's log
+   * - D8
+     - With ``HMAP_GATE_PLACEMENT = root`` the pre-tree hook lined up every
+       gate, clones included, at the band's centre.
+     - low
+     - The root placement was removed.
+     - read only
+   * - D9
+     - The hooks take ``BUF*`` for a tree buffer, although the builder's
+       dummy loads include ``BUFx16f`` cells with no output, and new names
+       are not checked, so a second pass over one database fails.
+     - low
+     - The leaf move takes a buffer for a branch only if its output drives
+       a net. Names are not checked.
+     - open for the names
+
+The same reading found no fault in the clones' connections (every clone
+shares its gate's enable and test enable), in their enable timing
+(+223.9 ps setup and +212.1 ps hold at the worst clone in ``c70``), in the
+leaves' load after the move (26 registers at most), or in the SRAM input
+hold at SS. The sign-off command's equivalence check, run on ``c140``'s
+clock-tree database with its clones, passed (6 of 6 items, compared with
+``scan_en`` = 0). Shift timing, FF on ``c140``, and any routed figure were
+not checked.

@@ -585,51 +585,60 @@ Clock tree
 ----------
 
 ``clk`` enters on the west edge at y = 46.5 um, just above the south SRAM row.
-A trunk carries it to the centre of the band, and a spine there drives every
-clock gate directly. The tree builder only builds the trees below the gates,
-and a script balances those trees against each other at their roots.
+A trunk carries it to the centre of the band, and a spine there feeds one
+buffer for each region of the band, which drives the clock gates in it.
+Gates whose registers spread wide are split into clones by region. The tree
+builder only builds the trees below the gates, and a script balances those
+trees against each other at their gates.
 
 Structure
 ^^^^^^^^^
 
 * The trunk runs east along the south edge of the band and then north to the
-  band's centre at (149.0, 99.4) um, about 160 um at W = 6. Two
+  band's centre at (149.0, 99.4) um, about 150 um at W = 6. Two
   ``BUFx16f_ASAP7_75t_SL`` drive it, and a ``BUFx24_ASAP7_75t_SL`` at the
-  centre drives the spine. Trunk and spine run on M6 and M7 with a rule of
-  0.16 um width (five times the minimum, the first wide entry of the layers'
-  width table, since the deck bars even multiples of the minimum width) and
-  double spacing.
-* The spine is one net from the centre to the 14 ``clk`` gates, each of which
-  stands at the centre of its registers. It replaces the three or four
-  levels, about 100 ps, that the tree builder put above the gates in the first
-  tries. The six free ``clk`` registers (the reset synchronizer, the
-  ``clk_phase`` register and the run flag) take the spine through a
-  ``BUFx4_ASAP7_75t_SL`` at their centre.
+  centre drives the spine. Trunk, spine and the regions' nets run on M6 and
+  M7 with a rule of 0.16 um width (five times the minimum, the first wide
+  entry of the layers' width table, since the deck bars even multiples of the
+  minimum width) and double spacing. On the 0.064 um track pitch of M6 and
+  M7 such a wire takes five tracks where a default wire takes one.
+* A ``clk`` gate whose registers spread over more than 100 um in x or y is
+  split on a grid of equal cells of at most 100 um over its registers. Each
+  cell with at least 40 of its registers gets a clone of the gate, which
+  shares its clock, enable and test enable and stands at the centre of those
+  registers. The registers of a sparser cell join the nearest clone, unless
+  that lies over 100 um away, when they keep a clone of their own. The 16
+  SRAMs, all clocked by the control gate, are split on the same grid into
+  four clones of their own, so their trees are branches beside the
+  registers' trees. At W = 6 the 14 ``clk`` gates become 40 gates and
+  clones, four of them for the SRAMs.
+* The spine feeds one ``BUFx16f_ASAP7_75t_SL`` for each 100 um square of
+  gates, at the centre of its gates, and each drives the gates in its
+  square. On one spine net the far gates of 42 saw up to 365 ps of slew.
+  The six free ``clk`` registers (the reset synchronizer, the ``clk_phase``
+  register and the run flag) take the spine through a ``BUFx4_ASAP7_75t_SL``
+  at their centre.
+* Every gate is an ``ICGx4_ASAP7_75t_SL``, whose output drives the first
+  buffer of its tree.
 * The tree builder is given the nets below the gates, the free registers'
   net and the ``cfg_clk`` nets (``-clk_nets``), and leaves every other net
-  alone. It does not balance listed nets against each other, so the
-  post-tree script measures each tree's mean arrival at its registers and
-  puts a chain of ``BUFx2_ASAP7_75t_SL`` ahead of every tree that is more
-  than 5 ps early, until all come within a few ps of the latest.
+  alone. A register that it hangs on a branch net, or over 40 um from its
+  leaf driver, moves to the nearest leaf of its gate or clones within
+  40 um. The builder does not balance listed nets against each other, so
+  the post-tree script measures each tree's mean arrival at its register
+  and SRAM clock pins and puts a chain of ``BUFx2_ASAP7_75t_SL`` ahead of
+  every gate whose tree is more than 5 ps early, towards the latest tree's
+  mean before any chain.
 * Every clock buffer and every clock gate is SLVT.
 * The divider takes the clock at the end of the trunk, ahead of the spine,
   so that the ``cfg_clk`` tree, which starts one clock-to-output later, ends
   near the ``clk`` leaves. The reset synchronizers and the ``clk_phase``
-  register are ordinary leaves. In run ``full-w6`` the ``clk_phase``
-  register took the trunk's end with the divider, 333 ps ahead of the mean,
-  which broke the port-register skew limit.
-* A register whose clock pin is over 40 ps at SS in the post-tree estimate
-  gets an SLVT ``BUFx12`` with the slow pins of its net within 20 um, at
-  their centre, before the trees are balanced. One ``BUFx4`` for a whole
-  net, as first tried on run ``full-w6c``'s placement, stood between two
-  groups 80 um apart and left 22 pins at 50.4 ps. The limit is the specification's 60 ps at
-  TT less what routing added in run ``full-w6c``, where some pins' slew rose
-  by half over this estimate (44.8 to 62.3 ps at SS). The ECO stage buffers
-  what is still over 55 ps at SS on the extracted database.
-* The SRAMs' clock pins are left off the tree while it is built. Each is
-  then joined through a buffer of its own to the level above the nearest
-  leaf of its gate's tree. An SRAM whose clock still comes more than 15 ps
-  after the latest tree mean is fed from one level further up.
+  register are ordinary leaves.
+* A register or SRAM whose clock pin is still over 40 ps at SS in the
+  post-tree estimate gets an SLVT ``BUFx12`` at the centre of the slow pins
+  of its net within 20 um. This is a repair for a few pins, and the step
+  reports their count. The ECO stage buffers what is still over 55 ps at SS
+  on the extracted database.
 
 Budget
 ^^^^^^
@@ -640,20 +649,25 @@ derate, and leaves 20 ps of insertion and 10 ps of skew for routing.
 =========================  =========  ==========================================
 part                       budget     basis
 =========================  =========  ==========================================
-pin and trunk              85 ps      two SLVT stages over 160 um
-spine                      45 ps      one ``BUFx24`` stage, 14 gates on a wide net
-clock gate                 30 ps      ``ICGx1_ASAP7_75t_SL``, 2 to 3 fF
-tree below the gate        170 ps     four ``BUFx16f`` levels for 1,632 registers
+pin and trunk              85 ps      two SLVT stages over 150 um
+spine                      40 ps      one ``BUFx24`` stage to six buffers
+region buffer              70 ps      one ``BUFx16f`` stage, up to 100 um of
+                                      spine wire before it
+clock gate                 20 ps      ``ICGx4_ASAP7_75t_SL`` into one buffer
+tree below the gate        100 ps     three ``BUFx16f`` levels for up to
+                                      1,000 registers
+leaf spread                15 ps      half the spread of one tree
 insertion delay, latest    330 ps     limit 350 ps
 skew                       70 ps      limit 80 ps
 =========================  =========  ==========================================
 
-The figures come from the first tries on the placed database of this run
-(``cts-reg``, all SLVT, with the tree builder above the gates): the trunk
-took 84 ps to its end, the three or four levels above a gate 75 to 105 ps,
-the gate 29 ps, and four levels below a column's gate 140 ps, with a leaf of
-21 registers at 53 ps. The update columns' gates have 1,344 to 1,632
-registers over about 130 x 140 um each and set the latest arrival.
+The figures come from trial ``m3`` on run ``full-w6d``'s placement
+(``runs/cts-regions.rst``). There the trunk took 83.9 ps to its end, the
+spine 40.9 ps, the region stage 66.3 to 90.8 ps, a gate 20.8 ps and three
+levels below it 94.6 ps. The latest tree's parts add up to 331.0 ps, so the
+insertion budget holds only where the region stage stays near 70 ps. In
+``m3`` the latest sink arrived at 378.9 ps and the skew was 50.3 ps, so the
+skew budget is met and the insertion budget is not.
 
 Size and the choice of W
 ------------------------

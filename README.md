@@ -122,11 +122,17 @@ block off.
 
 - Insertion delay and skew of `clk` (own check): 394.0 ps and 124.8 ps at the
   clock tree, 409.5 ps and 132.4 ps routed, at `u_feed.word_to_read[2]`
-  (`full-w6d`). Three structures were tried (`runs/cts-structures.rst`; design
-  review, C1 to C9); the best, in `full-w6c`, had 357.4 ps and 72.6 ps at
-  the tree. The clock-pin buffers that fixed hold and clock-pin slew add
-  delay at registers that stand 126 um from their leaf net's driver
-  (`runs/cts-pin-buffers.rst`). Pending row `scripts/clock_tree/clk`.
+  (`full-w6d`, release 1.0). Since then the flow splits wide clock gates into
+  clones by region, gives the SRAMs clones of their own, feeds the gates
+  through a buffer for each region, and moves stray registers to a near
+  leaf. This fourth structure reads 378.9 ps and 50.3 ps at the tree on
+  `full-w6d`'s placement (trial `m3`, `runs/cts-regions.rst`): skew passes
+  there, insertion does not. The latest tree's mean adds up to 331.0 ps from
+  the trunk (83.9 ps over about 150 um), the spine (40.9 ps), the region
+  stage on the M5 estimate of its wire (90.8 ps), the gate (20.8 ps) and
+  three tree levels (94.6 ps), so the latest sink lies near 350 ps before
+  routing. No full run has this structure yet. Pending row
+  `scripts/clock_tree/clk`; design review, C1 to C9 and D1 to D9.
 - Release 1.0 carries this miss: `signoff run --release` passed on
   `full-w6d`, and the own clock-tree check fails.
 - The planned size: about 117,000 cells against the 50,000 instances that
@@ -135,7 +141,8 @@ block off.
   which are timed against `cfg_clk`, a clock that the block makes inside.
   `flow/views.tcl` now gives them arcs at the `clk` pin, and the read-back
   compares them with the block's own timing, so far only on a development
-  database of the placed design (`runs/views-cfg-arcs.rst`).
+  database of the placed design (`runs/views-cfg-arcs.rst`). A release
+  with these views and the new clock structure needs one more full run.
 - In the shift mode, OpenSTA lets no rising clock edge through the kit's
   clock gates while `scan_en` is held high, so the flow's own timing and
   repairs leave the registers behind a gate out of that mode
