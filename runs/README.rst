@@ -42,4 +42,6 @@ eco-trials     6  ECO on     +21.5     0         see        not        0 router 
                   full-w6b   (flow)              record     estimated  markers
 cts-pin-       6  clock      +88.0     0         +8.0       not        not routed  see record       `cts-pin-buffers <cts-pin-buffers.rst>`_
 buffers           tree       (flow)              (flow)     estimated
+cts-regions    6  clock      +79.5     0         +9.7       not        not routed  see record       `cts-regions <cts-regions.rst>`_
+                  tree (m3)  (flow)              (flow)     estimated
 =============  =  =========  ========  ========  =========  =========  ==========  ===============  ====================================
