@@ -78,7 +78,7 @@ k70r150   55     409.5     347.7  366.9  61.8   208     242.0-367.4    1       2
 m0        39     395.7     334.3  353.6  61.4   94      253.3-352.2    8       822     9.2
 m1        39     398.4     328.0  348.9  70.4   101     253.4-347.9    8       1,772   9.7
 m2        40     396.4     325.0  352.8  71.4   101     193.9-352.2    7       822     9.7
-**m3**    40     **378.9** 328.6  348.5  **50.3** 108   198.2-347.9    7       1,696   9.7
+m3        40     378.9     328.6  348.5  50.3   108     198.2-347.9    7       1,696   9.7
 n1        39     n/a       n/a    n/a    n/a    91      305.4-393.2    8       n/a     n/a
 ========  =====  ========  =====  =====  =====  ======  =============  ======  ======  =====
 
