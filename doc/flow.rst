@@ -390,7 +390,10 @@ registers spread over more than ``HMAP_GATE_REGION`` is split into clones
 by region, and the SRAMs take clones of their own gate, so their trees are
 branches of their own (``flow/gate_clones.tcl``). A trunk of SLVT buffers on
 a wide rule carries the clock from the southwest pin to the logic band
-between the SRAM rows. With ``HMAP_UPPER_TREE = spine`` one large SLVT
+between the SRAM rows. The rule (0.16 um wide, 0.064 um apart, on M6 and
+M7) takes five of the layers' 0.064 um tracks for each wire, where a
+default wire takes one, and it is given to the trunk, the spine and the
+regions' nets only. With ``HMAP_UPPER_TREE = spine`` one large SLVT
 buffer at the band's centre drives a buffer for each square of
 ``HMAP_SPINE_REGION``, and each of those drives the gates in its square.
 The tree builder builds only the nets below the gates. After the tree the
