@@ -462,7 +462,7 @@ The same reading found no fault in the clones' connections (every clone
 shares its gate's enable and test enable), in their enable timing
 (+223.9 ps setup and +212.1 ps hold at the worst clone in ``c70``), in the
 leaves' load after the move (26 registers at most), or in the SRAM input
-hold at SS. The sign-off command's equivalence check, run on ``c140``'s
-clock-tree database with its clones, passed (6 of 6 items, compared with
-``scan_en`` = 0). Shift timing, FF on ``c140``, and any routed figure were
+hold at SS. The sign-off command's equivalence check, run on the
+clock-tree databases of ``c140`` and ``m3`` with their clones, passed (6 of
+6 items, compared with ``scan_en`` = 0). Shift timing, FF on ``c140``, and any routed figure were
 not checked.

@@ -155,7 +155,8 @@ Not run
 * No trial went past the clock-tree step, except ``m3``'s global route
   (below). FF hold, routed insertion and the sign-off command were not run
   on the new structure.
-* The sign-off command's equivalence check ran on ``c140``'s clock-tree
-  database (``--only equiv`` with a copy of the configuration pointing at
-  it) and passed, 6 of 6 items, compared with ``scan_en`` = 0. It was not
-  run on ``m3``.
+* The sign-off command's equivalence check ran on the clock-tree databases
+  of ``c140`` and ``m3`` (``--only equiv`` with a copy of the configuration
+  pointing at each) and passed, 6 of 6 items, compared with ``scan_en`` = 0
+  (``m3`` in 147 s). It proves the clones and the ``ICGx4`` swap against
+  the synthesized netlist only in the functional mode.
