@@ -159,4 +159,6 @@ Not run
   of ``c140`` and ``m3`` (``--only equiv`` with a copy of the configuration
   pointing at each) and passed, 6 of 6 items, compared with ``scan_en`` = 0
   (``m3`` in 147 s). It proves the clones and the ``ICGx4`` swap against
-  the synthesized netlist only in the functional mode.
+  the synthesized netlist only in the functional mode. The scan shift
+  simulation (``tests/scan/run.sh``) on ``m3``'s clock-tree database passed,
+  8 chains in 3,818 ``clk`` cycles, so the clones pass the shift clock.
