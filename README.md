@@ -131,7 +131,9 @@ block off.
   the trunk (83.9 ps over about 150 um), the spine (40.9 ps), the region
   stage on the M5 estimate of its wire (90.8 ps), the gate (20.8 ps) and
   three tree levels (94.6 ps), so the latest sink lies near 350 ps before
-  routing. No full run has this structure yet. Pending row
+  routing. Routed and extracted, before the ECO, it reads 393.8 ps and
+  57.9 ps (`runs/route-regions.rst`); that run was stopped in its ECO, so
+  no sign-off run has this structure yet. Pending row
   `scripts/clock_tree/clk`; design review, C1 to C9 and D1 to D9.
 - Release 1.0 carries this miss: `signoff run --release` passed on
   `full-w6d`, and the own clock-tree check fails.
