@@ -23,6 +23,13 @@ error. Figures marked *est.* rest on the SRAM's abstract, its typical-only
 timing view and its power taken as 3 mW. Every figure below is from
 `full-w6d` unless it names another run.
 
+The main branch has moved on since release 1.0, and no release has been
+built from it yet. Its clock tree splits wide gates into clones by region
+(`runs/cts-regions.rst`), which meets the skew limit at the tree and routed
+but still misses the insertion limit (`runs/route-regions.rst`), and its
+views give the `axi_*` ports and scan chain 7 arcs at the `clk` pin
+(`runs/views-cfg-arcs.rst`).
+
 | target | limit | result | run |
 |---|---|---|---|
 | setup, both modes, slow corner, 5% OCV | 850 MHz, no violation | +74.7 ps worst (func SS), +200.0 TT, +265.9 FF; shift +5,499.0 ps | `full-w6d` |
