@@ -44,6 +44,6 @@ cts-pin-       6  clock      +88.0     0         +8.0       not        not route
 buffers           tree       (flow)              (flow)     estimated
 cts-regions    6  clock      +79.5     0         +9.7       not        not routed  see record       `cts-regions <cts-regions.rst>`_
                   tree (m3)  (flow)              (flow)     estimated
-route-regions  6  detailed   +64.7     0         +1.9       0 (global  0 router    see record       `route-regions <route-regions.rst>`_
-                  route      (ECO)               (ECO)      route)     markers
+route-regions  6  ECO        +61.1     0         +6.9       0 (global  0 router    see record       `route-regions <route-regions.rst>`_
+                             (flow)              (flow)     route)     markers
 =============  =  =========  ========  ========  =========  =========  ==========  ===============  ====================================

@@ -5,8 +5,8 @@ The first routing of the regional clock structure. ``make final`` in the
 working build, on commit ``31fcb56``, from the placed database that the
 trials of ``runs/cts-regions.rst`` used (equal to run ``full-w6d``'s
 placement), 8 threads and 14 for detailed routing and the ECO. The run was
-stopped in its ECO stage to land this record, so it has no final report,
-sign-off run or views.
+stopped at the start of its final report to land this record, so it has no
+final report, sign-off run or views.
 
 Stages
 ------
@@ -21,11 +21,13 @@ clock tree      25.3 min   2.8 GB       setup +79.5 ps, hold +9.7 ps with
 global route    26.2 min   4.1 GB       no overflow; setup +56.0 ps, hold
                                         +9.9 ps; 60 hold buffers
 detailed route  45.9 min   21.9 GB      0 violations
-ECO             stopped    n/a          before its repair: setup +64.7 ps,
+ECO             53 min     n/a          before its repair: setup +64.7 ps,
                                         hold +1.9 ps with the flow's
                                         margins, no clock pin over 55 ps
                                         at SS (worst 54.0 ps); 272 new
-                                        cells
+                                        cells; after: setup +61.1 ps, hold
+                                        +6.9 ps, its detailed route ended
+                                        with 0 violations
 ==============  =========  ===========  ===================================
 
 The clock-tree step repeated trial ``m3`` on 8 threads in place of 4, and
@@ -68,7 +70,8 @@ a free register behind six chain buffers and a clock-pin buffer.
 Not run
 -------
 
-The ECO's repair and routing, the final report, the sign-off command, the
-own checks on a final database and the views. Hold at FF after the ECO, the
-RC correlation and the stage margin at sign-off are therefore not known for
-this structure.
+The final report, the sign-off command, the own checks on a final database
+and the views. Sign-off's hold at FF, the RC correlation and the stage
+margin at sign-off are therefore not known for this structure. The ECO's
+figures above are its own, with the flow's margins and the SRAM hold
+margin. The ECO's peak memory was not read.

@@ -139,7 +139,7 @@ block off.
   stage on the M5 estimate of its wire (90.8 ps), the gate (20.8 ps) and
   three tree levels (94.6 ps), so the latest sink lies near 350 ps before
   routing. Routed and extracted, before the ECO, it reads 393.8 ps and
-  57.9 ps (`runs/route-regions.rst`); that run was stopped in its ECO, so
+  57.9 ps (`runs/route-regions.rst`); that run was stopped after its ECO, so
   no sign-off run has this structure yet. Pending row
   `scripts/clock_tree/clk`; design review, C1 to C9 and D1 to D9.
 - Release 1.0 carries this miss: `signoff run --release` passed on
