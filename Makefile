@@ -68,13 +68,13 @@ $(STAMPS)/place-repair: $(STAMPS)/place flow/place_repair.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(STAMPS)/cts: $(STAMPS)/place-repair flow/clock.mk flow/clock_tree.tcl flow/post_cts.tcl flow/balance_trees.tcl \
-  flow/gate_clones.tcl flow/leaf_reach.tcl flow/sram_hold_margin.tcl flow/clock_pin_buffers.tcl FORCE
+  flow/gate_clones.tcl flow/leaf_reach.tcl flow/sram_hold_margin.tcl flow/clock_pin_buffers.tcl flow/test_ports_free.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(STAMPS)/global-route: $(STAMPS)/cts flow/route.mk flow/global_route.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(STAMPS)/eco: $(STAMPS)/global-route flow/eco.tcl flow/clock_pin_buffers.tcl FORCE
+$(STAMPS)/eco: $(STAMPS)/global-route flow/eco.tcl flow/clock_pin_buffers.tcl flow/test_ports_free.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(STAMPS)/final: $(STAMPS)/eco flow/final_report.tcl flow/final_timing.tcl FORCE
@@ -243,6 +243,13 @@ check-clock-tree:
 
 check-clock-tree-routed:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_final \
+	  HMAP_DB=$(RESULTS)/6_final.odb HMAP_SPEF=$(RESULTS)/6_final.spef
+
+# A report, not a check: the stages of the latest clk sink's path and the
+# floor that distance and wire RC set on its insertion delay.
+.PHONY: clock-floor
+clock-floor:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_floor.tcl RUN_LOG_NAME_STEM=clock_floor \
 	  HMAP_DB=$(RESULTS)/6_final.odb HMAP_SPEF=$(RESULTS)/6_final.spef
 
 check-slvt-share:

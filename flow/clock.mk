@@ -64,6 +64,9 @@ export HMAP_SPINE_BUFFER ?= BUFx24_ASAP7_75t_SL
 export HMAP_REGION_BUFFER ?= BUFx16f_ASAP7_75t_SL
 export HMAP_SPINE_REGION ?= 100
 export HMAP_FREE_BUFFER = BUFx4_ASAP7_75t_SL
+# Free registers (on no clock gate) split into squares of this size, each
+# with its own free buffer; 0 keeps one free buffer for all of them.
+export HMAP_FREE_REGION ?= 0
 export HMAP_CHAIN_BUFFER = BUFx2_ASAP7_75t_SL
 export HMAP_BALANCE_TOLERANCE = 5
 export HMAP_BALANCE_ROUNDS = 8

@@ -238,8 +238,7 @@ if {$::env(HMAP_UPPER_TREE) eq "spine"} {
   }
 
   set free_loads {}
-  set free_x 0
-  set free_y 0
+  set ::hmap_free_nets {}
   foreach iterm [$input_net getITerms] {
     if {![$iterm isInputSignal] || [$iterm getInst] eq $spine_buffer} {
       continue
@@ -251,22 +250,46 @@ if {$::env(HMAP_UPPER_TREE) eq "spine"} {
       lappend ::hmap_tree_roots [list [$inst getName] CLK]
     } else {
       lappend free_loads $iterm
-      lassign [$inst getLocation] x y
-      set free_x [expr {$free_x + $x}]
-      set free_y [expr {$free_y + $y}]
     }
   }
-  set free_buffer [odb::dbInst_create $block $free_master clock_free_buffer]
-  set free_net [odb::dbNet_create $block clock_free]
-  $free_net setSigType CLOCK
-  $free_buffer setLocation [expr {$free_x / [llength $free_loads]}] [expr {$free_y / [llength $free_loads]}]
-  $free_buffer setPlacementStatus PLACED
-  [$free_buffer findITerm A] connect $spine_net
-  [$free_buffer findITerm Y] connect $free_net
-  foreach iterm $free_loads {
-    $iterm connect $free_net
+  # With HMAP_FREE_REGION above 0, the free registers are split on a grid of
+  # squares of that size, and each square's registers take a buffer of their
+  # own at their centre, so that no free register hangs on a long leaf.
+  set free_groups [list $free_loads]
+  if {$::env(HMAP_FREE_REGION) > 0} {
+    set free_groups [region_groups $free_loads [expr {round($::env(HMAP_FREE_REGION) * $units)}] 1 0]
   }
-  lappend ::hmap_tree_roots [list clock_free_buffer A]
+  set suffix ""
+  set index 0
+  foreach group $free_groups {
+    if {[llength $free_groups] > 1} {
+      set suffix _[incr index]
+    }
+    set free_buffer [odb::dbInst_create $block $free_master clock_free_buffer$suffix]
+    set free_net [odb::dbNet_create $block clock_free$suffix]
+    $free_net setSigType CLOCK
+    [$free_buffer findITerm A] connect $spine_net
+    [$free_buffer findITerm Y] connect $free_net
+    foreach iterm $group {
+      $iterm connect $free_net
+    }
+    if {$::env(HMAP_FREE_REGION) > 0} {
+      place_at_centre $free_buffer $group
+    } else {
+      # One buffer at the mean of its registers' origins
+      set free_x 0
+      set free_y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        set free_x [expr {$free_x + $x}]
+        set free_y [expr {$free_y + $y}]
+      }
+      $free_buffer setLocation [expr {$free_x / [llength $group]}] [expr {$free_y / [llength $group]}]
+      $free_buffer setPlacementStatus PLACED
+    }
+    lappend ::hmap_tree_roots [list clock_free_buffer$suffix A]
+    lappend ::hmap_free_nets clock_free$suffix
+  }
 
   # REGION BUFFERS
   # With many gates on one net the spine's wire grows long, so the gates of
@@ -302,7 +325,7 @@ if {$::env(HMAP_UPPER_TREE) eq "spine"} {
 
   # The cfg_clk nets are listed as well, since the builder leaves every
   # unlisted net alone.
-  set tree_nets [list clock_free]
+  set tree_nets $::hmap_free_nets
   foreach root $::hmap_tree_roots {
     set inst [$block findInst [lindex $root 0]]
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -325,8 +348,9 @@ if {$::env(HMAP_UPPER_TREE) eq "spine"} {
     }
   }
   set ::env(CTS_ARGS) [linsert $::env(CTS_ARGS) end -clk_nets [join $tree_nets " "]]
-  utl::info FLW 974 [format "clock tree: spine %s to %d gates, %d free registers on %s, %d nets for the tree builder" \
-    [$spine_net getName] [expr {[llength $::hmap_tree_roots] - 1}] [llength $free_loads] [$free_master getName] \
+  utl::info FLW 974 [format "clock tree: spine %s to %d gates, %d free registers on %d %s, %d nets for the tree builder" \
+    [$spine_net getName] [expr {[llength $::hmap_tree_roots] - [llength $free_groups]}] [llength $free_loads] \
+    [llength $free_groups] [$free_master getName] \
     [llength $tree_nets]]
 }
 

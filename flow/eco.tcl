@@ -3,6 +3,14 @@ load_design 5_3_fillcell.odb 5_route.sdc
 
 set block [ord::get_db_block]
 
+# CELLS
+# Every stage of the flow before this one bars the cells of DONT_USE_CELLS,
+# and load_design does not, so the ECO bars them here. Without it, the ECO of
+# run route-regions repaired slew with HB1xp67 cells, one of which drove
+# 88 um of wire at 338.7 ps (limit 320 ps), and took HB1xp67 and HB4xp67
+# cells, which the list bars, for its hold buffers.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # CONSTRAINTS
 # The ECO times the routed database's SDC, which the flow wrote from the
 # specification's SDC once the tree was built, with the same SRAM hold margin
@@ -90,7 +98,9 @@ if {[llength $buffered_pins]} {
 # follows changes every wire a little: in a trial on run full-w6b's database,
 # a repair to the limits themselves left three pins up to 30 ps over them
 # once the block was routed again.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# The test ports' case analysis is lifted for it (flow/test_ports_free.tcl).
+source $::env(HMAP_FLOW_DIR)/test_ports_free.tcl
+hmap_repair_design_all_modes repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Every cell that was there before the ECO is locked while the new and

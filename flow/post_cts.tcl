@@ -48,7 +48,7 @@ if {$::env(HMAP_UPPER_TREE) eq "spine"} {
 
 set_dont_touch [get_nets $::hmap_trunk_nets]
 if {$::env(HMAP_UPPER_TREE) eq "spine"} {
-  set_dont_touch [get_cells -quiet {clock_spine_buffer clock_free_buffer clock_region_buffer_*}]
+  set_dont_touch [get_cells -quiet {clock_spine_buffer clock_free_buffer clock_free_buffer_* clock_region_buffer_*}]
 }
 
 # CONSTRAINTS
@@ -66,7 +66,8 @@ estimate_parasitics -placement
 # their enables, so slew is repaired first.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design_helper
+source $::env(HMAP_FLOW_DIR)/test_ports_free.tcl
+hmap_repair_design_all_modes repair_design_helper
 repair_timing_helper -setup_margin $::env(HMAP_CTS_SETUP_MARGIN)
 
 detailed_placement
