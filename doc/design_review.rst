@@ -416,7 +416,9 @@ then tried at the clock-tree step on the same placement.
      - high
      - Follows D3.
      - the step's hold repair in ``f100`` (822 hold buffers, hold +9.2 ps
-       with the flow's margins); FF hold of a full run, not yet run
+       with the flow's margins); the sign-off command on run
+       ``route-regions``: hold +6.6 ps at FF, at an input port, and no SRAM
+       input among the worst
    * - D5
      - In ``c70`` the ``clk`` mean (425.3 ps) is later than the ``cfg_clk``
        mean (376.6 ps), and two ``cfg_clk`` to ``clk`` paths miss hold by
@@ -425,7 +427,9 @@ then tried at the clock-tree step on the same placement.
      - medium
      - None yet. In ``f100`` the ``clk`` mean is 353.6 ps, below the
        ``cfg_clk`` mean.
-     - open; FF hold of a full run
+     - the sign-off command on run ``route-regions``: hold passes at FF
+       (+6.6 ps worst) with the ``cfg_clk`` trees left unbalanced against
+       ``clk``
    * - D6
      - Isolated registers are the latest sinks. ``column[2].delay.metrics[281]``
        arrives at 485.4 ps in ``c70``, 138 um from its leaf driver, because
@@ -457,6 +461,17 @@ then tried at the clock-tree step on the same placement.
      - The leaf move takes a buffer for a branch only if its output drives
        a net. Names are not checked.
      - open for the names
+
+The sign-off run of ``route-regions`` (``runs/route-regions.rst``) then
+found what the review had not: the clones' ``SE`` pins share the
+``scan_en`` net that placement had buffered near the original gate, and
+``repair_design`` skips that net because the ``func`` constraints hold
+``scan_en`` at 0, so two clones of the control gate read 445.5 and
+424.2 ps of slew (limit 320 ps). The review called the clones' connections
+sound, which holds for their logic and not for the wire. The fix, in the
+flow after the tree and in the ECO, lifts the case analysis while
+``repair_design`` runs (``flow/test_ports_free.tcl``); run
+``regions-fix`` covers it.
 
 The same reading found no fault in the clones' connections (every clone
 shares its gate's enable and test enable), in their enable timing

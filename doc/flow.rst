@@ -71,9 +71,9 @@ place           ``pins.tcl``, ``scan_stitch.tcl``, ``supplies.tcl``
 place-repair    ``place_repair.tcl``
 cts             ``clock.mk``, ``clock_tree.tcl``, ``gate_clones.tcl``, ``post_cts.tcl``,
                 ``leaf_reach.tcl``, ``balance_trees.tcl``, ``sram_hold_margin.tcl``,
-                ``clock_pin_buffers.tcl``
+                ``clock_pin_buffers.tcl``, ``test_ports_free.tcl``
 global-route    ``route.mk``, ``global_route.tcl``
-eco             ``eco.tcl``
+eco             ``eco.tcl``, ``clock_pin_buffers.tcl``, ``test_ports_free.tcl``
 final           ``final_report.tcl``, ``final_timing.tcl``
 ==============  ====================================================================
 
@@ -345,6 +345,12 @@ hook reads is written with ``::``.
      - ``HMAP_BALANCE_TOLERANCE``, ``HMAP_BALANCE_ROUNDS``
      - tree roots kept by the pre-tree hook; register and SRAM clock pins
        (``all_registers``) below a net through the tree's buffers
+   * - ``test_ports_free.tcl``
+     - runs ``repair_design`` with the case analysis on ``scan_en`` and
+       ``scan_mode`` lifted, so that the tree repair and the ECO buffer the
+       test-enable nets that the gate clones stretch across the die
+     -
+     - ports by name
    * - ``sram_hold_margin.tcl``
      - flow-only hold uncertainty of 23 ps at the SRAM clock pins, read by
        the tree repair and the ECO
@@ -407,8 +413,9 @@ the Hornachos-MAP specification, section Clock tree.
 ECO
 ^^^
 
-``flow/eco.tcl`` loads the routed database and its SDC, extracts it and
-times it at both corners with the SRAM hold margin. It gives register clock
+``flow/eco.tcl`` loads the routed database and its SDC, bars the cells of
+``DONT_USE_CELLS`` as every ORFS stage does, extracts it and times it at
+both corners with the SRAM hold margin. It gives register clock
 pins over 55 ps of slew at SS a buffer of their own, with 50 ps of extra
 hold uncertainty on the pins behind it, repairs slew and capacitance to 80%
 of their limits and then hold, and legalizes the new cells with every old
@@ -431,6 +438,17 @@ uncertainty on the pins that it still buffers is 50 ps. In run
 (worst 45.5 ps), added 23 slew and 330 hold buffers, and its layout passed
 the routing, DRC and LVS checks of the sign-off command
 (``runs/full-w6d.rst``).
+
+Until commit ``0d339b2`` the ECO did not bar the dont-use cells, and its
+slew repair lifted no case analysis. In run ``route-regions`` it took an
+``HB1xp67`` for a wire repair, which drove 88 um at 338.7 ps of slew, and
+it left the gate clones' ``SE`` pins at up to 445.5 ps, which the sign-off
+command failed (``runs/route-regions.rst``). The placement repair step
+(ORFS's ``repair_timing_post_place.tcl`` and its hook) still runs without
+``set_dont_use``: 54 ``HB4xp67`` cells stood in that run's placed
+database. It is left as it is, since every sign-off check
+passed with them in ``full-w6d``, and a change there moves the placement
+that every clock-tree trial used.
 
 Hand-off views
 --------------
