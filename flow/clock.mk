@@ -65,7 +65,9 @@ export HMAP_REGION_BUFFER ?= BUFx16f_ASAP7_75t_SL
 export HMAP_SPINE_REGION ?= 100
 export HMAP_FREE_BUFFER = BUFx4_ASAP7_75t_SL
 # Free registers (on no clock gate) split into squares of this size, each
-# with its own free buffer; 0 keeps one free buffer for all of them.
+# with its own free buffer; 0 keeps one free buffer for all of them. At 40
+# (trial fr40) the latest sink moved to an SRAM clock 1.0 ps earlier, and a
+# group of one register stayed 65 ps early after the balance, so it is off.
 export HMAP_FREE_REGION ?= 0
 export HMAP_CHAIN_BUFFER = BUFx2_ASAP7_75t_SL
 export HMAP_BALANCE_TOLERANCE = 5

@@ -80,6 +80,7 @@ m1        39     398.4     328.0  348.9  70.4   101     253.4-347.9    8       1
 m2        40     396.4     325.0  352.8  71.4   101     193.9-352.2    7       822     9.7
 m3        40     378.9     328.6  348.5  50.3   108     198.2-347.9    7       1,696   9.7
 n1        39     n/a       n/a    n/a    n/a    91      305.4-393.2    8       n/a     n/a
+fr40      40     377.9     296.9  353.9  81.0   110     171.6-352.3    6       1,613   9.6
 ========  =====  ========  =====  =====  =====  ======  =============  ======  ======  =====
 
 Gates are the ``clk`` gates and clones below the spine. Chains are the
@@ -90,6 +91,16 @@ is the step's worst hold slack after its repair, with the flow's margins.
 50.1 to 53.4 ps of skew). ``n1`` to ``n3`` were stopped after their
 balance, since every tree mean was already 35 to 50 ps later than in
 ``f100``. ``m0`` repeated ``f100`` and gave the same figures.
+
+``fr40`` ran later, on commit ``0d339b2`` (4 threads, 21 minutes), with
+``HMAP_FREE_REGION = 40``: the six free registers, whose tree carried the
+latest sink of ``m3``, split into two groups with a buffer each. The
+latest sink moved to an SRAM clock (``u_extrinsic_ram0``, 377.9 ps), 1.0 ps
+earlier than ``m3``'s, and the group of one register, whose tree mean
+started at 171.6 ps, was still 65 ps early after the eight rounds of
+balance, so skew failed (81.0 ps). The free tree is therefore not what
+holds the insertion near 378 ps: the SRAM branches and the latest regions
+end there as well. The option stays off.
 
 What the trials showed
 ----------------------
