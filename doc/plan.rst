@@ -669,6 +669,30 @@ insertion budget holds only where the region stage stays near 70 ps. In
 ``m3`` the latest sink arrived at 378.9 ps and the skew was 50.3 ps, so the
 skew budget is met and the insertion budget is not.
 
+Floor
+^^^^^
+
+Distance and wire RC alone set a floor under the insertion delay:
+
+.. math::
+
+   t_{floor} = d_{far} \cdot v + t_{leaf}
+
+where :math:`d_{far}` is the Manhattan distance from the ``clk`` port to
+the farthest sink, :math:`v` the arrival per um of distance at the stage of
+the latest sink's path that lies farthest from the port (the trunk's
+buffered wire, at SS with the late derate), and :math:`t_{leaf}` that
+path's last stage. ``make clock-floor`` (``scripts/report_clock_floor.tcl``)
+measures them on the routed database with its SPEF. In run ``regions-fix``
+the port stands on the west edge at y = 46.5 um, the farthest sink (an SRAM
+clock pin) lies 428.8 um away, :math:`v` is 0.476 ps/um at the spine buffer
+201.2 um from the port, and :math:`t_{leaf}` is 30.1 ps, so the floor is
+234.3 ps, below the 350 ps limit. The latest sink arrived at 386.1 ps: the
+151.8 ps above the floor are the tree's depth and its detours (the spine
+buffer at the band's centre drives regions that lie back towards the port,
+balance delays bring early trees up to the target, and a few leaves run
+long), which a structure can change, not the trunk's length or its wire.
+
 Size and the choice of W
 ------------------------
 

@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something has a record beside this table. Slack is
 at placement with ideal clocks, setup at the slow corner and hold at the fast
-corner, after the placement repair, except for full-w6, full-w6b, full-w6c and full-w6d, whose slack
-is the sign-off command's on extracted parasitics. Overflow is the global placer's routing
+corner, after the placement repair, except for full-w6, full-w6b, full-w6c, full-w6d, route-regions and
+regions-fix, whose slack is the sign-off command's on extracted parasitics. Overflow is the global placer's routing
 estimate, as the share of routing tiles over capacity. Area is the design
 area with the SRAMs, and the utilization is over the core.
 
@@ -44,6 +44,10 @@ cts-pin-       6  clock      +88.0     0         +8.0       not        not route
 buffers           tree       (flow)              (flow)     estimated
 cts-regions    6  clock      +79.5     0         +9.7       not        not routed  see record       `cts-regions <cts-regions.rst>`_
                   tree (m3)  (flow)              (flow)     estimated
-route-regions  6  ECO        +61.1     0         +6.9       0 (global  0 router    see record       `route-regions <route-regions.rst>`_
-                             (flow)              (flow)     route)     markers
+route-regions  6  sign-off   +61.1     0         +6.6       0 (global  0 beyond    see record       `route-regions <route-regions.rst>`_
+                                                 (FF)       route)     stock
+fr40           6  clock      +88.2     0         +9.6       not        not routed  see record       `cts-regions <cts-regions.rst>`_
+                  tree       (flow)              (flow)     estimated
+regions-fix    6  sign-off   +66.2     0         +6.9       0 (global  0 beyond    27,244 um2, 48%  `regions-fix <regions-fix.rst>`_
+                                                 (FF)       route)     stock
 =============  =  =========  ========  ========  =========  =========  ==========  ===============  ====================================

@@ -25,10 +25,17 @@ timing view and its power taken as 3 mW. Every figure below is from
 
 The main branch has moved on since release 1.0, and no release has been
 built from it yet. Its clock tree splits wide gates into clones by region
-(`runs/cts-regions.rst`), which meets the skew limit at the tree and routed
-but still misses the insertion limit (`runs/route-regions.rst`), and its
-views give the `axi_*` ports and scan chain 7 arcs at the `clk` pin
-(`runs/views-cfg-arcs.rst`).
+(`runs/cts-regions.rst`), and its views give the `axi_*` ports and scan
+chain 7 arcs at the `clk` pin (`runs/views-cfg-arcs.rst`). The first
+sign-off run of that structure, `route-regions`, failed on slew at the
+clones' test-enable pins, which the resizer had left alone under the `func`
+case analysis (`runs/route-regions.rst`). Commit `0d339b2` fixes that, and
+its development run `regions-fix` (`runs/regions-fix.rst`), which took the
+same placement from the working build, passes every check of the sign-off
+command except the record, whose excepted endpoints changed with the
+clones (2,502 against the 2,450 recorded for `full-w6d`). In that run the
+regional tree meets the skew target and still misses the insertion target
+(386.1 ps routed). Release 1.1 is one clean `make signoff` away.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -39,7 +46,7 @@ views give the `axi_*` ports and scan chain 7 arcs at the `clk` pin
 | clock pins and port registers | slew 60 ps at typical, port skew 5% | 45.1 ps worst clock-pin slew at TT; port skew 42.2 ps at SS (limit 58.8) | `full-w6d` |
 | slew, capacitance | Liberty limits | 0 pins over; worst slew 300.4 ps at SS (limit 320) | `full-w6d` |
 | static IR drop at the bumps (*est.*) | at most 3% per rail | 2.73% VDD (19.1 mV), 2.60% VSS (18.2 mV) | `full-w6d` |
-| insertion delay, skew (own check, slow corner) | 350 and 420 ps, 80 ps | clock tree: **clk 394.0 ps, skew 124.8 ps**; routed: **clk 409.5 ps, skew 132.4 ps**, both at `u_feed.word_to_read[2]`; cfg_clk 415.5 ps, skew 59.1 ps. Best `clk` figure at the tree: 357.4 ps, skew 72.6 ps, in `full-w6c` before the clock-pin buffers | `full-w6d` |
+| insertion delay, skew (own check, slow corner) | 350 and 420 ps, 80 ps | clock tree: **clk 394.0 ps, skew 124.8 ps**; routed: **clk 409.5 ps, skew 132.4 ps**, both at `u_feed.word_to_read[2]`; cfg_clk 415.5 ps, skew 59.1 ps. Main branch: clock tree **clk 378.9 ps**, skew 50.3 ps; routed **clk 386.1 ps**, skew 53.1 ps; cfg_clk 390.4 ps, skew 55.4 ps (`regions-fix`). Floor from distance and wire RC: 234.3 ps (`make clock-floor`, `regions-fix`) | `full-w6d`; `regions-fix` |
 | stage setup margins (own check) | 115, 75, 50 ps; sign-off within the global-route margin | placement +120.0, clock tree +88.0, global route +73.2 ps; sign-off +74.7 ps, 1.4 ps above global route | `full-w6d` |
 | RC correlation (own check, table fitted on `full-w6b`, judged on `full-w6d`) | 5% mean capacitance error on M2 to M7, 50 ps on the 1,000 worst endpoints | M2 -0.72%, M3 -0.60%, M4 -0.61%, M5 -1.40%, M6 -0.74%, M7 +2.12%; 0 endpoints over 50 ps (worst -49.2 ps) | `full-w6d` |
 | detector pass, start to start | at most 4,144 cycles | 4,106 cycles | testbench `+test=workload` |
@@ -70,10 +77,10 @@ Exit criteria of the requirements:
 
     make ci
 
-This is what CI runs. On clean clones with an empty HOME it passed in
-23 min 38 s (commit `038b657`, `NUM_CORES=6`, beside the full run
-`full-w6d`) and in 29 min 26 s (commit `f069090`, `NUM_CORES=4`, beside the
-sign-off command's release run). One half runs
+This is what CI runs. On a clean clone with an empty HOME it passed in
+25 min 1 s on commit `894351d` (`NUM_CORES` 8, beside the detailed routing
+of the development run `regions-fix`); commits since then change records,
+documents and one comment in `flow/clock.mk`. One half runs
 the model's own check (`python3 model/test_model.py`), the four-state Icarus
 simulation (`tests/fourstate/run.sh`) and the sign-off command on the lock,
 the design, the testbench, its coverage and mutants. The goals need a layout
@@ -127,31 +134,42 @@ block off.
 
 ## Open
 
-- Insertion delay and skew of `clk` (own check): 394.0 ps and 124.8 ps at the
-  clock tree, 409.5 ps and 132.4 ps routed, at `u_feed.word_to_read[2]`
-  (`full-w6d`, release 1.0). Since then the flow splits wide clock gates into
-  clones by region, gives the SRAMs clones of their own, feeds the gates
-  through a buffer for each region, and moves stray registers to a near
-  leaf. This fourth structure reads 378.9 ps and 50.3 ps at the tree on
-  `full-w6d`'s placement (trial `m3`, `runs/cts-regions.rst`): skew passes
-  there, insertion does not. The latest tree's mean adds up to 331.0 ps from
-  the trunk (83.9 ps over about 150 um), the spine (40.9 ps), the region
-  stage on the M5 estimate of its wire (90.8 ps), the gate (20.8 ps) and
-  three tree levels (94.6 ps), so the latest sink lies near 350 ps before
-  routing. Routed and extracted, before the ECO, it reads 393.8 ps and
-  57.9 ps (`runs/route-regions.rst`); that run was stopped after its ECO, so
-  no sign-off run has this structure yet. Pending row
+- Insertion delay of `clk` (own check), after four clock structures.
+  Release 1.0: 394.0 ps and 124.8 ps at the clock tree, 409.5 ps and
+  132.4 ps routed (`full-w6d`). The fourth structure (gate clones by region,
+  SRAM clones, a buffer for each region of gates, stray registers moved to a
+  near leaf; `runs/cts-regions.rst`) meets the skew target and misses the
+  insertion target: 378.9 ps and 50.3 ps at the tree, 386.1 ps and 53.1 ps
+  routed (`regions-fix`). `make clock-floor` puts the floor that distance
+  and wire RC set at 234.3 ps on that run: the farthest sink lies 428.8 um
+  from the `clk` port on the west edge, the trunk moves the edge at
+  0.476 ps/um, and a leaf stage takes 30.1 ps. The latest sink,
+  `u_context_control.running`, arrives 151.8 ps after that floor: its path
+  runs 201 um east to the spine buffer and 100 um back, through six balance
+  delays (107 ps) that bring the free registers' tree up to the target, and
+  out on a 92.6 um leaf to a clock-pin buffer. With the free registers split
+  by region (trial `fr40`) the latest sink became an SRAM clock 1.0 ps
+  earlier, so the gated trees and the SRAM branches end near 378 ps as well;
+  the budget's parts are in the specification, Clock tree. Pending row
   `scripts/clock_tree/clk`; design review, C1 to C9 and D1 to D9.
 - Release 1.0 carries this miss: `signoff run --release` passed on
   `full-w6d`, and the own clock-tree check fails.
+- Release 1.1 is not built. A clean `make signoff` on commit `fa1cf45` was
+  started and stopped at its clock-tree step, once `route-regions`, which
+  ran the same flow on the same placement, failed the sign-off command on
+  slew. The fix came in `0d339b2`; `regions-fix` checks it from the
+  placement on, in the working build, so a clean run of a commit at or
+  after `0d339b2` (about 4 h 30 min to the verdict) is what release 1.1
+  needs.
 - The planned size: about 117,000 cells against the 50,000 instances that
   the requirements name.
 - Release 1.0's views carry no arcs for the `axi_*` ports or scan chain 7,
   which are timed against `cfg_clk`, a clock that the block makes inside.
-  `flow/views.tcl` now gives them arcs at the `clk` pin, and the read-back
-  compares them with the block's own timing, so far only on a development
-  database of the placed design (`runs/views-cfg-arcs.rst`). A release
-  with these views and the new clock structure needs one more full run.
+  `flow/views.tcl` now gives them arcs at the `clk` pin, and on the routed
+  database of `regions-fix` the read-back passed: 108 arcs, `axi_wdata[0]`,
+  `axi_arvalid` and `scan_in[7]` agree to 0.0 ps and `axi_rdata[0]`,
+  `axi_bvalid` and `scan_out[7]` within 1.5 ps (`runs/regions-fix.rst`).
+  No release carries these views yet.
 - In the shift mode, OpenSTA lets no rising clock edge through the kit's
   clock gates while `scan_en` is held high, so the flow's own timing and
   repairs leave the registers behind a gate out of that mode
