@@ -414,7 +414,8 @@ ECO
 ^^^
 
 ``flow/eco.tcl`` loads the routed database and its SDC, bars the cells of
-``DONT_USE_CELLS`` as every ORFS stage does, extracts it and times it at
+``DONT_USE_CELLS`` as ORFS's placement, clock-tree and global-route steps
+do, extracts it and times it at
 both corners with the SRAM hold margin. It gives register clock
 pins over 55 ps of slew at SS a buffer of their own, with 50 ps of extra
 hold uncertainty on the pins behind it, repairs slew and capacitance to 80%

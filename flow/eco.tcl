@@ -4,8 +4,9 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
 # CELLS
-# Every stage of the flow before this one bars the cells of DONT_USE_CELLS,
-# and load_design does not, so the ECO bars them here. Without it, the ECO of
+# ORFS's global placement, resizer, clock-tree and global-route steps bar
+# the cells of DONT_USE_CELLS, and load_design does not, so the ECO bars them
+# here (the placement repair step does not either; see the flow notes). Without it, the ECO of
 # run route-regions repaired slew with HB1xp67 cells, one of which drove
 # 88 um of wire at 338.7 ps (limit 320 ps), and took HB1xp67 and HB4xp67
 # cells, which the list bars, for its hold buffers.
