@@ -77,10 +77,11 @@ Exit criteria of the requirements:
 
     make ci
 
-This is what CI runs. On a clean clone with an empty HOME it passed in
+This is what CI runs. On clean clones with an empty HOME it passed in
 25 min 1 s on commit `894351d` (`NUM_CORES` 8, beside the detailed routing
-of the development run `regions-fix`); commits since then change records,
-documents and one comment in `flow/clock.mk`. One half runs
+of the development run `regions-fix`) and in 20 min 38 s on commit
+`924805a`, with nothing else running; the commits since then change a
+comment in `flow/eco.tcl` and documents. One half runs
 the model's own check (`python3 model/test_model.py`), the four-state Icarus
 simulation (`tests/fourstate/run.sh`) and the sign-off command on the lock,
 the design, the testbench, its coverage and mutants. The goals need a layout
