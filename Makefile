@@ -227,11 +227,23 @@ signoff: final
 # Each prints PASS or FAIL lines and leaves its log in $(WORK)/logs. The stage
 # margins read the sign-off report for the extracted slack, so they come after
 # a full sign-off run.
-OWN_CHECKS := ci-floorplan reset-reach check-clock-tree check-clock-tree-routed check-slvt-share \
-  check-stage-margins fit-layer-rc check-rc-correlation scan-shift
+OWN_CHECKS := ci-floorplan check-cells-placed check-cells-final reset-reach check-clock-tree \
+  check-clock-tree-routed check-slvt-share check-stage-margins fit-layer-rc check-rc-correlation scan-shift
 
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
+
+# The barred-cell item of the floorplan and scan check, on the repaired
+# placement and on the final database, which hold every cell that a repair,
+# the clock tree or the ECO added after global placement.
+.PHONY: check-cells-placed check-cells-final
+check-cells-placed:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_cells_placed \
+	  HMAP_CHECK_DB=3_place.odb HMAP_CHECK_ITEMS=cells
+
+check-cells-final:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_cells_final \
+	  HMAP_CHECK_DB=6_final.odb HMAP_CHECK_ITEMS=cells
 
 # The scan shift simulation flushes every chain of the final netlist.
 scan-shift:

@@ -1,3 +1,9 @@
+# BARRED CELLS
+# ORFS's floorplan step loads the design without the technology set-up's
+# bars and then repairs setup by resizing and Vt swaps. This hook runs
+# before that repair, so the bars set here hold for it.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # SCAN FLOPS
 # The swap comes before the area is measured, so that the outline counts the
 # larger scan flops and placement starts at the planned utilization.

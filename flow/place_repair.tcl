@@ -1,3 +1,9 @@
+# BARRED CELLS
+# ORFS's placement repair step loads the design without the technology
+# set-up's bars, and this hook runs before its repair_timing, so the bars
+# set here hold for the hook's repairs and for the step's own.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # CONSTRAINTS
 # The floorplan's copy of the SDC can time a little differently from the
 # file itself, which the stage margin check reads, so repair reads the file.

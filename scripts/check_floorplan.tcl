@@ -40,6 +40,37 @@ proc some {items} {
     return [join $shown ", "]
 }
 
+# Only the project's own scripts and RTL place cells that the technology set-up bars: scan flops,
+# clock gates and the reset synchronizers' flops. Returns the other cells whose master a bar matches.
+proc barred_cells {cells} {
+    global tech_bars dont_use
+    set barred {}
+    set bars [lsort -unique [concat $tech_bars $dont_use]]
+    foreach inst $cells {
+        set master_name [[$inst getMaster] getName]
+        foreach bar $bars {
+            if {[string match $bar $master_name]} {
+                set own [expr {[string match SDFH* $master_name] || [string match ICGx* $master_name]
+                    || ([string match DFFASRHQNx1_* $master_name] && [regexp {^u_clock_reset[./]u_(core|cfg)_reset_sync[./]u_(first|second)_stage$} [$inst getName]])}]
+                if {!$own} {
+                    lappend barred "[$inst getName] $master_name"
+                }
+                break
+            }
+        }
+    }
+    return $barred
+}
+
+proc verdict {} {
+    global failed
+    if {$failed} {
+        puts "FLOORPLAN CHECK FAIL: $failed checks failed"
+        exit 1
+    }
+    puts "FLOORPLAN CHECK PASS"
+}
+
 # PLAN TARGETS
 set planned_utilization 46.0
 set utilization_tolerance 1.0
@@ -123,6 +154,31 @@ if {![llength $tech_bars]} {
 }
 set flow_vt [setting ASAP7_USE_VT]
 result settings/vt [expr {$tech_vt ne "" && $flow_vt eq [string trim $tech_vt]}] "ASAP7_USE_VT '$flow_vt', technology set-up '[string trim $tech_vt]'"
+
+# CELLS ONLY
+# With HMAP_CHECK_ITEMS=cells the check reads a database after placement repair, clock tree or ECO:
+# the settings above and the barred-cell item run, and no other item, since the others describe the
+# floorplan and global placement.
+set items [expr {[info exists ::env(HMAP_CHECK_ITEMS)] ? [string trim $::env(HMAP_CHECK_ITEMS)] : "all"}]
+if {$items ni {all cells}} {
+    result settings/items 0 "HMAP_CHECK_ITEMS '$items' is neither 'all' nor 'cells'"
+    verdict
+}
+if {$items eq "cells"} {
+    set standard_cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni {CORE_SPACER} && ![$master isBlock]} {
+            lappend standard_cells $inst
+        }
+    }
+    set barred [barred_cells $standard_cells]
+    result cells/barred [expr {![llength $barred]}] \
+        [expr {[llength $barred] ? "[llength $barred] cells: [some $barred]" : "no barred cell among [llength $standard_cells] cells"}]
+    puts "Only the settings and cells items ran (HMAP_CHECK_ITEMS=cells)."
+    verdict
+    exit 0
+}
 
 # OUTLINE
 set die [box_microns [$block getDieArea]]
@@ -450,23 +506,7 @@ result layers/supply [expr {![llength $unfed] && ![llength $signal_straps]}] \
     [expr {[llength $unfed] || [llength $signal_straps] ? "missing [some $unfed]; signal straps [some $signal_straps]" : "VDD and VSS straps on [join $supply_layers { and }], no signal straps"}]
 
 # CELLS
-# Only the project's own scripts and RTL place cells that the technology set-up bars: scan flops,
-# clock gates and the reset synchronizers' flops.
-set barred {}
-set bars [lsort -unique [concat $tech_bars $dont_use]]
-foreach inst $standard_cells {
-    set master_name [[$inst getMaster] getName]
-    foreach bar $bars {
-        if {[string match $bar $master_name]} {
-            set own [expr {[string match SDFH* $master_name] || [string match ICGx* $master_name]
-                || ([string match DFFASRHQNx1_* $master_name] && [regexp {^u_clock_reset[./]u_(core|cfg)_reset_sync[./]u_(first|second)_stage$} [$inst getName]])}]
-            if {!$own} {
-                lappend barred "[$inst getName] $master_name"
-            }
-            break
-        }
-    }
-}
+set barred [barred_cells $standard_cells]
 result cells/barred [expr {![llength $barred]}] [expr {[llength $barred] ? [some $barred] : "no barred cell"}]
 
 # SCAN CHAINS
@@ -693,8 +733,4 @@ result scan/excluded [expr {![llength $faults]}] \
     [expr {[llength $faults] ? [some $faults] : "divider, phase register and synchronizers off the chains, every other flop scanned"}]
 
 # VERDICT
-if {$failed} {
-    puts "FLOORPLAN CHECK FAIL: $failed checks failed"
-    exit 1
-}
-puts "FLOORPLAN CHECK PASS"
+verdict
