@@ -68,11 +68,12 @@ Equalizer
 A codeword is 1,024 beats of four samples, sample :math:`4n + i` of the
 codeword in bits :math:`8i+7 \ldots 8i` of beat :math:`n`. ``eq_last`` marks
 beat 1,024. ``eq_ready`` is low while no sample slot is free, and may also drop
-for a few cycles between codewords.
+for one cycle between codewords.
 
 If ``eq_last`` comes on any other beat, or beat 1,024 comes without it, the
 codeword is dropped, ``ERROR.EQ_FRAMING`` is set, and the next beat starts a new
-codeword in the same slot.
+codeword in the same slot. ``eq_ready`` drops for one cycle after a beat 1,024
+without ``eq_last`` while no other slot is free.
 
 LDPC a priori
 ^^^^^^^^^^^^^
@@ -100,7 +101,11 @@ final, the decoder must return 512 a priori beats for that slot, and the
 detector accepts them only after the stream's last beat.
 
 With ``ldpc_ext_ready`` held high, a stream sends one beat per cycle, and the
-first beat of a pass's stream is valid at most 8 cycles after the pass ends.
+first beat of a pass's stream is valid at most 8 cycles after the pass ends. A
+stream that waited for the one before it has its first beat valid at most 8
+cycles after that stream's last beat. ``ldpc_ext_valid`` stays high from a
+stream's first beat to its last, so a beat moves on every edge on which
+``ldpc_ext_ready`` is high.
 
 Registers
 ---------
@@ -128,10 +133,16 @@ The targets default to the nominal E2PR4 levels of the Hornachos-MAP
 specification, and the offsets to zero.
 
 The sample slot state codes in ``STATUS`` are 0 ``FREE``, 1 ``FILLING``, 2
-``WAITING`` and 3 ``ITERATING``. A context whose final pass has ended has
+``WAITING`` and 3 ``ITERATING``. The equalizer takes the lowest-numbered free
+slot on the edge after a codeword's first beat. The slot shows ``FILLING`` from
+then until the codeword completes, also after a dropped codeword, whose slot
+the next beat reuses. A context whose final pass has ended has
 already freed its sample slot, and is seen as its LLR slot draining. The detector is busy while a
 pass is queued or running, from the queueing of a pass until the last flush step
 of the last queued pass has entered the branch-metric unit.
+
+An event sets its ``ERROR`` bit on the second or third ``clk`` edge after the
+beat that caused it, whichever is a ``cfg_clk`` edge.
 
 ``PASSES`` of 0 acts as 1. ``PASS_CYCLES`` counts from a pass's first sample
 read to the first cycle in which the detector could start another pass, which
@@ -177,6 +188,12 @@ both LLR slots queue a pass in the same cycle           slot 0's pass runs first
 two contexts waiting for one LLR slot                   the one that completed first takes it
 ======================================================  =======================================================
 
+A codeword completes on the ``clk`` edge after its last beat. With an LLR slot
+free, its context takes the slot, reads ``PASSES`` and queues its first pass on
+the edge after that. An a priori ends, and queues its pass, on the edge after
+its last beat. A draining LLR slot is free on the edge after its final stream's
+last beat, and a waiting context takes it on the edge after that.
+
 The AXI port takes one write and one read at a time. A write completes when
 both its address and its data have been accepted, in either order, and its
 response is given before the next write is accepted. The read and write
@@ -187,7 +204,9 @@ data is accepted, and takes effect on the next edge. A read is handshaked on
 the edge on which its address is accepted, and returns the registers as they
 stand on the next edge. An ``ERROR`` clear takes effect on that edge, and an
 event seen on that same edge wins. The host should write the table only while
-``STATUS`` shows the detector idle.
+no pass can start: ``STATUS`` shows no sample slot ``WAITING`` or
+``ITERATING``, and the equalizer completes no codeword until the writes are
+done.
 
 Resets
 ------
@@ -218,7 +237,9 @@ asserted                 ``axi_bvalid`` and ``axi_rvalid`` low; registers to the
 ``axi_aresetn``          the ready outputs rise on the fifth or sixth ``cfg_clk`` edge after
 released                 the release; an access offered from the first cycle after the release
                          is held by the master, taken when ready rises, and completes as
-                         usual (a read returns the default)
+                         usual (a read returns the default); ``ERROR`` records events from
+                         the edge on which the ready outputs rise, and events before it are
+                         lost
 =======================  ====================================================================
 
 Test

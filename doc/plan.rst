@@ -257,7 +257,9 @@ Passes run back to back. When a pass is queued, its first read is presented in
 cycle :math:`4100 + W` of the pass before, so that its bit 0 enters the
 branch-metric unit in the cycle after the last flush step, and the
 start-to-start period of back-to-back passes is exactly :math:`4100 + W`
-cycles (4,106 at W = 6). Every step carries its
+cycles (4,106 at W = 6). On an idle detector the first read is presented on
+the second ``clk`` edge after the a priori's last beat, or the third after the
+codeword's last beat when an LLR slot is free. Every step carries its
 pass tag (LLR slot, final pass, first and last bit) through the detector, so
 the pipeline never drains between passes. The pass ends with the write of its
 extrinsic word 511 in cycle :math:`4110 + 2W`.
@@ -283,7 +285,10 @@ state          meaning
 ``DRAINING``   the final pass has ended and its extrinsic stream is sent
 =============  ===========================================================
 
-The equalizer fills the lowest-numbered free slot. A completed codeword joins
+The equalizer takes the lowest-numbered free slot on the edge after a
+codeword's first beat. The slot shows ``FILLING`` from then until the codeword
+completes, also after a dropped codeword, whose slot the next beat reuses. A
+completed codeword joins
 the waiting queue, in the order of completion. While an LLR slot is free and
 the waiting queue is not empty, the oldest waiting context takes the
 lowest-numbered free LLR slot and its first pass is queued. The pass count
