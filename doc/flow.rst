@@ -37,7 +37,8 @@ names another folder for a trial, and ``WINDOW_COLUMNS`` builds another W.
 ``make orfs ORFS_TARGETS=...`` runs single ORFS steps of a variant.
 
 The own checks run after sign-off (``make own-checks``): the floorplan and scan
-check, the reset reach check, the clock-tree check on the clock-tree and the
+check, its barred-cell item on the repaired placement and the final database,
+the reset reach check, the clock-tree check on the clock-tree and the
 routed databases, the SLVT share, the stage margins, the layer RC fit and its
 correlation, and the scan shift simulation. Each prints PASS or FAIL lines.
 ``make ci`` runs the sources' checks and the flow through global placement at
@@ -142,6 +143,17 @@ cells, which ``make check-slvt-share`` measures on the final database.
 The platform's ``config.mk`` sets ``DONT_USE_CELLS`` outright, so the Makefile
 passes ``TECH_DONT_USE_CELLS`` on make's command line as ``DONT_USE_CELLS``.
 A variable given only in ``flow/config.mk`` would be lost.
+
+Every step that adds or resizes cells bars ``DONT_USE_CELLS``. ORFS's
+synthesis, global placement, resize, clock-tree and global-route steps bar
+them themselves. ORFS's floorplan and placement repair steps load the design
+without them, so their hooks (``outline.tcl``, ``place_repair.tcl``) set them
+before any repair, and the ECO sets them as it loads the routed database. The
+clock-tree hooks add named masters from ``flow/clock.mk``, which no bar
+matches. ``make check-cells-placed`` and ``make check-cells-final`` run the
+barred-cell item of the floorplan and scan check alone
+(``HMAP_CHECK_ITEMS=cells``) on ``3_place.odb`` and ``6_final.odb``, and
+``make signoff`` runs both.
 
 Layer RC table
 --------------
@@ -252,7 +264,8 @@ hook reads is written with ``::``.
      - this block's inputs
      - how it finds its objects
    * - ``PRE_FLOORPLAN_TCL``, ``outline.tcl``
-     - swaps the flops for scan flops (``scan_swap.tcl``), then sizes a 3:2
+     - bars ``DONT_USE_CELLS`` for the step's setup repair, swaps the flops
+       for scan flops (``scan_swap.tcl``), then sizes a 3:2
        die whose core steps by the least common multiple of two rows and the
        M4 pitch, to the utilization nearest 46%
      - ``HMAP_UTILIZATION`` 46, ``HMAP_ASPECT_RATIO`` 1.5
@@ -304,7 +317,8 @@ hook reads is written with ``::``.
      -
      - the grid's global connection rules
    * - ``PRE_REPAIR_TIMING_POST_PLACE_TCL``, ``place_repair.tcl``
-     - reads ``func.sdc``, builds the ``scan_en`` buffer tree with the case
+     - bars ``DONT_USE_CELLS`` for the hook and the step's own repair, reads
+       ``func.sdc``, builds the ``scan_en`` buffer tree with the case
        analysis lifted, and repairs setup to the placement target
      - ``HMAP_SETUP_MARGIN``
      - ports by name
@@ -414,8 +428,7 @@ ECO
 ^^^
 
 ``flow/eco.tcl`` loads the routed database and its SDC, bars the cells of
-``DONT_USE_CELLS`` as ORFS's placement, clock-tree and global-route steps
-do, extracts it and times it at
+``DONT_USE_CELLS``, extracts it and times it at
 both corners with the SRAM hold margin. It gives register clock
 pins over 55 ps of slew at SS a buffer of their own, with 50 ps of extra
 hold uncertainty on the pins behind it, repairs slew and capacitance to 80%
@@ -440,16 +453,8 @@ uncertainty on the pins that it still buffers is 50 ps. In run
 the routing, DRC and LVS checks of the sign-off command
 (``runs/full-w6d.rst``).
 
-Until commit ``0d339b2`` the ECO did not bar the dont-use cells, and its
-slew repair lifted no case analysis. In run ``route-regions`` it took an
-``HB1xp67`` for a wire repair, which drove 88 um at 338.7 ps of slew, and
-it left the gate clones' ``SE`` pins at up to 445.5 ps, which the sign-off
-command failed (``runs/route-regions.rst``). The placement repair step
-(ORFS's ``repair_timing_post_place.tcl`` and its hook) still runs without
-``set_dont_use``: 54 ``HB4xp67`` cells stood in that run's placed
-database. It is left as it is, since every sign-off check
-passed with them in ``full-w6d``, and a change there moves the placement
-that every clock-tree trial used.
+The ECO's slew repair lifts the test ports' case analysis
+(``flow/test_ports_free.tcl``), as the clock-tree step's does.
 
 Hand-off views
 --------------

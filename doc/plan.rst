@@ -1190,6 +1190,14 @@ stitched (chains, configuration chain, coverage), with the platform's own
 utilization item on the placed design while the outline was still sized
 before the scan swap (run ``ci-scan``).
 
+With ``HMAP_CHECK_ITEMS=cells`` the check runs the settings and the cells item
+alone, on a database after the placement repair, the clock tree or the ECO,
+which the other items do not describe; ``make signoff`` runs it on
+``3_place.odb`` and ``6_final.odb``. It failed the cells item on the
+repaired placement of commit ``dd63b69``, whose placement repair step did
+not bar the cells: 54 ``HB4xp67`` hold buffers (run ``w6e-before``). It
+also fails on any other value of ``HMAP_CHECK_ITEMS``.
+
 =====================================  =========================================
 ports                                  planned edge
 =====================================  =========================================
