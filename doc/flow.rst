@@ -85,22 +85,25 @@ reads the final files as they stand and never starts the flow.
 Stage time and memory
 ^^^^^^^^^^^^^^^^^^^^^
 
-The figures are those of run ``full-w6d``, an uninterrupted ``make signoff``
-from a clean checkout (3 h 35 min to the sign-off command), taken from its
-ORFS logs. The views were timed on the final database of ``full-w6b``.
+The figures are those of run ``full-w6e``, an uninterrupted ``make signoff``
+from a clean checkout (1 h 47 min to the sign-off command), taken from the
+times of its databases and the peaks in its ORFS logs; the ECO's log gives
+no peak. The views were timed on the final database of ``full-w6b``. Run
+``full-w6d`` took twice as long in most stages (3 h 35 min to the sign-off
+command); the logs give no cause.
 
 ===============  =======  ==================  ==================
 stage            threads  time                peak memory
 ===============  =======  ==================  ==================
-synthesis        8        10.0 min            1.1 GB
-floorplan        8        4.2 min             1.3 GB
-placement        8        31.8 min            2.2 GB
-clock tree       8        20.7 min            2.8 GB
-global route     8        28.0 min            4.2 GB
-detailed route   14       46.6 min            22.1 GB
-ECO              14       56.9 min            24.8 GB
-final report     8        15.2 min            5.5 GB
-sign-off         n/a      54.3 min            n/a
+synthesis        8        5.3 min             1.1 GB
+floorplan        8        1.9 min             1.3 GB
+placement        8        18.2 min            2.2 GB
+clock tree       8        11.9 min            2.8 GB
+global route     8        12.1 min            4.1 GB
+detailed route   14       22.7 min            22.1 GB
+ECO              14       24.6 min            not logged
+final report     8        9.8 min             5.4 GB
+sign-off         n/a      25.7 min            n/a
 views            4        6.4 min             n/a
 ===============  =======  ==================  ==================
 
@@ -211,10 +214,10 @@ a correlation on a database that the table was not fitted on is the real
 test.
 
 The committed table was fitted on the final database of run ``full-w6b``.
-On the final database of run ``full-w6d``, which it was not fitted on, it
-read M2 -0.72%, M3 -0.60%, M4 -0.61%, M5 -1.40%, M6 -0.74% and M7 +2.12%,
+On the final database of run ``full-w6e``, which it was not fitted on, it
+read M2 -0.82%, M3 -0.77%, M4 -0.94%, M5 -1.95%, M6 -1.69% and M7 +0.22%,
 all within 5%, and none of the 1,000 worst endpoints differed by more than
-50 ps (worst -49.2 ps at ``u_feed.sample_word[51]``, mean -9.7 ps): the
+50 ps (worst -45.0 ps at ``u_feed.sample_word[55]``, mean -8.0 ps): the
 check passes. On ``full-w6c`` one endpoint had differed by -53.0 ps
 (``u_feed.sample_word[59]``, the estimate pessimistic). The
 table before it, fitted on ``full-w6`` against global-route lengths, had read
@@ -242,8 +245,8 @@ reaches its target, and in run ``full-w6`` our check, which reads
 ``func.sdc``, measured the placed database 0.1 ps under its margin. ``make
 check-stage-margins`` judges all three stages and the sign-off slack, reading
 the extracted slack from the sign-off report, so it runs after ``make
-signoff``. On run ``full-w6d`` it passed: placement +120.0 ps, clock tree
-+88.0 ps, global route +73.2 ps, and sign-off +74.7 ps, 1.4 ps above the
+signoff``. On run ``full-w6e`` it passed: placement +119.4 ps, clock tree
++79.5 ps, global route +73.7 ps, and sign-off +57.0 ps, 16.7 ps below the
 global-route stage. Every repair also works to 80% of the slew and
 capacitance limits (``SLEW_MARGIN`` and ``CAP_MARGIN`` in
 ``flow/config.mk``).
@@ -448,10 +451,11 @@ extracted network. The write now comes first, the clock-tree step buffers
 slow clock pins itself (40 ps at SS in its estimate, where routing raised
 some pins' slew by half in ``full-w6c``), and the ECO's extra hold
 uncertainty on the pins that it still buffers is 50 ps. In run
-``full-w6d`` the stage took 56.9 minutes, found no clock pin over 55 ps
-(worst 45.5 ps), added 23 slew and 330 hold buffers, and its layout passed
-the routing, DRC and LVS checks of the sign-off command
-(``runs/full-w6d.rst``).
+``full-w6e`` the stage took 24.6 minutes, found 19 register clock pins of
+``u_packing`` over 55 ps (worst 100.8 ps) and gave them one buffer, added
+19 slew and 534 hold buffers, ended with no clock pin over 55 ps (worst
+46.1 ps), and its layout passed the routing, DRC and LVS checks of the
+sign-off command (``runs/full-w6e.rst``).
 
 The ECO's slew repair lifts the test ports' case analysis
 (``flow/test_ports_free.tcl``), as the clock-tree step's does.

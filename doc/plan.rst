@@ -688,12 +688,12 @@ the farthest sink, :math:`v` the arrival per um of distance at the stage of
 the latest sink's path that lies farthest from the port (the trunk's
 buffered wire, at SS with the late derate), and :math:`t_{leaf}` that
 path's last stage. ``make clock-floor`` (``scripts/report_clock_floor.tcl``)
-measures them on the routed database with its SPEF. In run ``regions-fix``
+measures them on the routed database with its SPEF. In run ``full-w6e``
 the port stands on the west edge at y = 46.5 um, the farthest sink (an SRAM
-clock pin) lies 428.8 um away, :math:`v` is 0.476 ps/um at the spine buffer
-201.2 um from the port, and :math:`t_{leaf}` is 30.1 ps, so the floor is
-234.3 ps, below the 350 ps limit. The latest sink arrived at 386.1 ps: the
-151.8 ps above the floor are the tree's depth and its detours (the spine
+clock pin) lies 428.8 um away, :math:`v` is 0.487 ps/um at the spine buffer
+201.2 um from the port, and :math:`t_{leaf}` is 28.8 ps, so the floor is
+237.4 ps, below the 350 ps limit. The latest sink arrived at 383.8 ps: the
+146.4 ps above the floor are the tree's depth and its detours (the spine
 buffer at the band's centre drives regions that lie back towards the port,
 balance delays bring early trees up to the target, and a few leaves run
 long), which a structure can change, not the trunk's length or its wire.

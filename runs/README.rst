@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something has a record beside this table. Slack is
 at placement with ideal clocks, setup at the slow corner and hold at the fast
-corner, after the placement repair, except for full-w6, full-w6b, full-w6c, full-w6d, route-regions and
-regions-fix, whose slack is the sign-off command's on extracted parasitics. Overflow is the global placer's routing
+corner, after the placement repair, except for full-w6, full-w6b, full-w6c, full-w6d, route-regions,
+regions-fix and full-w6e, whose slack is the sign-off command's on extracted parasitics. Overflow is the global placer's routing
 estimate, as the share of routing tiles over capacity. Area is the design
 area with the SRAMs, and the utilization is over the core.
 
@@ -49,5 +49,9 @@ route-regions  6  sign-off   +61.1     0         +6.6       0 (global  0 beyond 
 fr40           6  clock      +88.2     0         +9.6       not        not routed  see record       `cts-regions <cts-regions.rst>`_
                   tree       (flow)              (flow)     estimated
 regions-fix    6  sign-off   +66.2     0         +6.9       0 (global  0 beyond    27,244 um2, 48%  `regions-fix <regions-fix.rst>`_
+                                                 (FF)       route)     stock
+w6e-before     6  placement  see       see       see        not        not routed  see record       `full-w6e <full-w6e.rst>`_
+                  (dd63b69)  record    record    record     estimated
+full-w6e       6  sign-off   +57.0     0         +9.2       0 (global  0 beyond    27,237 um2, 48%  `full-w6e <full-w6e.rst>`_
                                                  (FF)       route)     stock
 =============  =  =========  ========  ========  =========  =========  ==========  ===============  ====================================
