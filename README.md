@@ -77,10 +77,11 @@ Exit criteria of the requirements:
 
     make ci
 
-This is what CI runs. On a clean clone with an empty HOME it passed in
+This is what CI runs. On clean clones with an empty HOME it passed in
 12 min 37 s on commit `a47eddb`, beside the clock-tree and global-route
-steps of run `full-w6e`; the commits since then change documents and run
-records. One half runs
+steps of run `full-w6e`, and in 11 min 3 s on commit `a3c571a`, with
+nothing else running; the commit since then changes this paragraph. One
+half runs
 the model's own check (`python3 model/test_model.py`), the four-state Icarus
 simulation (`tests/fourstate/run.sh`) and the sign-off command on the lock,
 the design, the testbench, its coverage and mutants. The goals need a layout
