@@ -91,9 +91,14 @@ every extrinsic LLR with the model. Each run has a watchdog and ends with
        after the release bit-exact; then ``axi_aresetn`` with a read right
        after the release
    * - ``+test=drain_stall``
-     - ``ldpc_ext_ready`` low for 5,672 cycles through two final streams while
-       full contexts wait: ``STATUS``, no pass in a draining slot, data intact
-       (finding R6)
+     - ``ldpc_ext_ready`` low through two final streams while full contexts
+       wait: ``STATUS``, no pass in a draining slot, data intact (finding R6).
+       Then ``ldpc_ext_ready`` low again on LLR slot 1's final stream until the
+       third codeword's final pass has ended on LLR slot 0, so that slot 0's
+       stream waits for slot 1's: ``PASS_COUNT``, ``STATUS`` with both LLR
+       slots draining and no pass, no beat while held, and slot 0's stream
+       first after slot 1's, with its first beat valid at most 8 cycles after
+       slot 1's last beat
    * - ``+test=extremes``
      - codewords 4 and 6 with three passes each, bit-exact (finding R7)
    * - ``+test=maxstar_nine``
@@ -116,10 +121,11 @@ Not checked by the testbench: LATENCY and the end of a pass are visible only
 through the registers; the delay from the end of a pass to its stream's first
 beat is bounded by the specification (at most 8 cycles) but not fixed, so the
 period at the port is checked to within 7 cycles per pair of passes and to one
-cycle over a chain of eight; a ``CONTROL`` write on the same edge as a slot
-assignment; AXI address and data offered in reverse order; the scan ports
-beyond the reset bypass of ``scan_mode``, since ``scan_en`` is held low in every
-run.
+cycle over a chain of eight (the bound of 8 cycles for a stream that waited for
+the one before it is checked, once, in ``drain_stall``); a ``CONTROL`` write on
+the same edge as a slot assignment; AXI address and data offered in reverse
+order; the scan ports beyond the reset bypass of ``scan_mode``, since
+``scan_en`` is held low in every run.
 
 Mutants
 -------
@@ -190,6 +196,19 @@ failed on the first probe that reaches the unit, while ``workload`` and
 
 The sign-off run below caught the drawn mutant with ``maxstar_nine`` and the
 same line.
+
+A mutant outside the draw replaces ``stream_start & ~stream_slot`` with
+``stream_start | ~stream_slot`` in the pop of LLR slot 0's pending stream in
+``hmap_context_control``. It clears slot 0's pending stream in every cycle in
+which slot 1 has none pending, so a stream of slot 0 that has to wait for
+slot 1's is never sent, and slot 0 never drains. Only ``drain_stall`` makes
+slot 0's stream wait for slot 1's. On a copy of the RTL with this one change,
+built with the options of the sign-off bench, ``drain_stall`` fails and the
+other eleven runs pass:
+
+.. code-block:: text
+
+   BENCH FAIL: LLR slot 0's stream, which waited for slot 1's, did not begin within 8 cycles of slot 1's last beat (run drain_stall, clk cycle 16282)
 
 Coverage
 --------

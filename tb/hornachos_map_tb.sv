@@ -1643,12 +1643,17 @@ module hornachos_map_tb;
     // RUN: DRAIN STALL
     task automatic run_drain_stall();
         int first;
+        int third;
         int fifth;
+        int held_beats;
+        logic [31:0] value;
         longint stall_start;
+        longint hold_start;
+        longint last_beat;
         ext_ready_hold_low = 1;
         first = send_codeword(0, 1);
         void'(send_codeword(1, 1));
-        void'(send_codeword(2, 1));
+        third = send_codeword(2, 1);
 
         // the first final stream waits on ldpc_ext_ready
         while (!ext_in_stream && !failed) begin
@@ -1680,6 +1685,47 @@ module hornachos_map_tb;
             fail("a beat passed while ldpc_ext_ready was low");
         $display("drain stall: ldpc_ext_ready held low for %0d cycles", cycle - stall_start);
         ext_ready_hold_low = 0;
+
+        // The first stream frees LLR slot 0, the third codeword's pass runs there, and LLR slot 1's
+        // stream is held until that pass has ended: slot 0's stream then waits for slot 1's, and
+        // its first beat is valid at most 8 cycles after slot 1's last beat.
+        while (!(ext_in_stream && ext_stream_slot == 1) && !failed) begin
+            step(1);
+            if (cycle > stall_start + 8000)
+                fail("time-out waiting for LLR slot 1's stream after the stall");
+        end
+        ext_ready_hold_low = 1;
+        hold_start = cycle;
+        value = 32'h0;
+        while (value != 32'h0003_0003 && !failed) begin
+            step(50);
+            read_register(PASS_COUNT_ADDRESS, value);
+            if (cycle > hold_start + 6000)
+                fail($sformatf("PASS_COUNT reads %h, not 00030003, %0d cycles after LLR slot 1's stream was held",
+                               value, cycle - hold_start));
+        end
+        step(4);
+        held_beats = ext_stream_beats;
+        step(200);
+        read_register(STATUS_ADDRESS, value);
+        if (value[16:12] != 5'b01111)
+            fail($sformatf("STATUS reads %h while LLR slot 1's stream is held and slot 0's waits, expected both LLR slots draining and no pass", value));
+        if (!ext_in_stream || ext_stream_slot != 1 || ext_stream_beats != held_beats)
+            fail("LLR slot 1's stream moved or ended while ldpc_ext_ready was held low");
+        $display("drain stall: LLR slot 1's stream held for %0d cycles", cycle - hold_start);
+        ext_ready_hold_low = 0;
+        while (ext_in_stream && !failed)
+            step(1);
+        last_beat = cycle;
+        while (!ext_in_stream && !failed) begin
+            step(1);
+            if (cycle > last_beat + 8)
+                fail("LLR slot 0's stream, which waited for slot 1's, did not begin within 8 cycles of slot 1's last beat");
+        end
+        if (ext_stream_slot != 0 || ext_stream_codeword != third)
+            fail($sformatf("the stream after LLR slot 1's is codeword %0d on slot %0d, not codeword %0d on slot 0",
+                           ext_stream_codeword, ext_stream_slot, third));
+        $display("drain stall: LLR slot 0's stream began %0d cycles after slot 1's last beat", cycle - last_beat);
         wait_until_done(40000, "the streams after the stall");
         check_error_register("drain stall, no error");
         check_pass_registers(7, 7, "drain stall");
