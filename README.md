@@ -79,10 +79,9 @@ Exit criteria of the requirements:
 
 This is what CI runs. On clean clones with an empty HOME it passed in
 12 min 37 s on commit `a47eddb`, beside the clock-tree and global-route
-steps of run `full-w6e`, and in 11 min 3 s on commit `a3c571a`, with
+steps of run `full-w6e`, and in 9 min 22 s on commit `e784042`, with
 nothing else running; the commit since then changes this paragraph. One
-half runs
-the model's own check (`python3 model/test_model.py`), the four-state Icarus
+half runs the model's own check (`python3 model/test_model.py`), the four-state Icarus
 simulation (`tests/fourstate/run.sh`) and the sign-off command on the lock,
 the design, the testbench, its coverage and mutants. The goals need a layout
 (the outline's goal), so `make signoff` judges them. The other
